@@ -1,0 +1,534 @@
+Biwa-NCM specification
+======================
+
+Biwa-NCM keeps up to 32 neighbor cells of a 5G handset modem in sync during
+connected mode, with up to four SSB beams each, 128 beams in all. In every
+measurement gap the DFE writes a 16,384-sample snapshot into four SRAMs. The
+measurement controller then sends a cell list and a RUN command. A scheduler
+walks every listed beam through a window of timing and frequency hypotheses
+around the beam's stored estimate. Four derotator groups correlate the
+snapshot against sign-quantized PSS and SSS replicas, an energy unit finds the
+beam's peak, and a tracking unit updates the beam's timing, frequency and RSRP
+and emits one 64-bit report per beam.
+
+The block is one flat hard macro in ASAP7, timed at 941 ps (1.0625 GHz) at the
+SS corner (0.63 V, 100 C). The ports, registers, command set and report
+format are in "Biwa-NCM interface"; this document gives the behaviour, the
+number formats and the structure.
+
+The only ideas taken from the reference documents are that idle datapaths are
+not activated and that clocks are gated at a fine grain ("A 195mW,
+9.1MVertices/s Fully Programmable 3D Graphics Processor for Low Power Mobile
+Devices", sections I and II.A).
+
+Units
+-----
+
+============  ==================  ===================================================================
+Unit          Module              Job
+============  ==================  ===================================================================
+capture       ``ncm_capture``     assembles 16 samples into a 256-bit word and writes it to its bank
+snapshot      ``ncm_snapshot``    four snapshot SRAMs, the capture write port, the sample read stream
+scheduler     ``ncm_scheduler``   commands, cell list, seeding, run control, beam walk, pass descriptors
+replica feed  ``ncm_replica``     two replica SRAMs, replica writes, the replica bit stream
+derotator     ``ncm_derotator``   24-bit NCO, 10-bit cosine and sine, complex multiply, rounding
+lane          ``ncm_lane``        one timing hypothesis: PSS and SSS accumulation
+group         ``ncm_group``       one derotator, N lanes, the lane chains, the group result bus
+energy        ``ncm_energy``      PSS and SSS energies, the PSS energy store, peak search per beam
+tracking      ``ncm_tracking``    timing and frequency loops, RSRP filter, context SRAM, report slots
+ring node     ``ncm_ring``        the 8-bit configuration ring node on ``ring_clk``
+configuration ``ncm_config``      core-side configuration registers and the ring crossing's core side
+wrappers      ``ncm_sram_*``,     every SRAM, clock gate and synchronizer instance
+              ``ncm_clock_gate``,
+              ``ncm_sync``,
+              ``ncm_reset_sync``
+============  ==================  ===================================================================
+
+The top module is ``biwa_ncm`` with one parameter, ``LANES`` (N, the lanes per
+group). N may be 24 to 40; the value used for the hard macro is recorded in
+the README and in ``runs/``.
+
+Snapshot
+--------
+
+A snapshot holds 16,384 samples, indices 0 to 16,383, of 8-bit two's
+complement I and Q at 7.68 Msps. Sample j is stored in word j / 16 at lane
+position m = j mod 16, with I in bits [16m+7:16m] and Q in bits
+[16m+15:16m+8]. Word w (0 to 1,023) lives in bank w[9:8] at address w[7:0],
+so each bank holds one contiguous quarter of the snapshot.
+
+A capture starts with a sample that has both ``dfe_valid`` and ``dfe_first``
+high, which is sample 0. Every later sample with ``dfe_valid`` high is the
+next sample, back to back or with gaps, up to sample 16,383. Samples after
+that, and samples with no capture in progress, are ignored. ``dfe_first`` with
+``dfe_valid`` high during a capture starts a new capture at sample 0.
+``dfe_first`` without ``dfe_valid`` has no effect.
+
+The capture assembles 16 samples into a word register and writes the word in
+the cycle after its sixteenth sample. The write port is always free then,
+because passes never read during a capture.
+
+The core keeps a snapshot-complete flag. Core reset and every capture start
+clear it, and it is set when word 1,023 has been written. A run starts its
+passes only while the flag is set and no capture is in progress. This stops a
+run from using a half-old snapshot after a reset in mid-capture.
+
+Pass schedule
+-------------
+
+Windows and passes
+~~~~~~~~~~~~~~~~~~
+
+A beam's window has W timing offsets (1 to 256) and F trial frequencies (1 to
+4), both from the beam's cell list entry. The window starts at
+
+    t_start = floor(t / 16) - floor(W / 2)
+
+where t is the beam's timing estimate (unsigned Q14.4 samples, see Number
+formats). t_start is a signed sample index and may be negative.
+
+The window is covered by P = ceil(W / N) passes. Pass p (0 to P-1) tests the
+offsets base_p = t_start + p * N up to base_p + W_p - 1, with W_p = min(N, W -
+p * N), at all F frequencies. Offset base_p + k is lane k of each group, and
+frequency f_g is group g. Lanes k >= W_p and groups g >= F are masked in that
+pass: they are clock gated, their inputs are held at zero, and their results
+are ignored.
+
+Stream
+~~~~~~
+
+A pass streams 2 (255 + W_p) samples. The first 255 + W_p are the PSS part,
+stream cycles c = 0 to 254 + W_p, with samples base_p + c. The SSS part
+follows directly, with samples base_p + S + c for c = 0 to 254 + W_p, where S
+is the SSS offset (configuration register ``SSS_OFFSET``, normally 548: two
+symbols of 274 samples at 30 kHz and 7.68 Msps). A sample index below 0 or
+above 16,383 reads as zero, so windows may reach past either end of the
+snapshot.
+
+=================================  ======================  =================  =============================
+Lanes per group N                  Cycles per pass         Passes per beam    Full reacquisition,
+                                   2 (255 + N)             (W = 256, F = 4)   128 beams at 1.0625 GHz
+=================================  ======================  =================  =============================
+24                                 558                     11                 0.74 ms
+32                                 574                     8                  0.55 ms
+40                                 590                     7                  0.50 ms
+=================================  ======================  =================  =============================
+
+The last pass of a 256-offset window is narrower when N does not divide 256
+(16 offsets at N = 24 and N = 40), and takes 2 (255 + 16) = 542 cycles. The
+reacquisition times above count every pass as a full one, so they are upper
+bounds. A tracking window of 16 by 2 is one pass of 542 cycles on lanes 0 to
+15 of groups 0 and 1.
+
+Passes of one run stream back to back, across beams too, with no idle cycle
+between them, as long as a report slot is free (see Reports). The pipeline
+fill (SRAM read, sample select, derotator) is paid once at the start of a run.
+The throughput goal, one pass in at most 600 cycles, is measured at the report
+port: in a stretch of beams whose window is exactly N by 4 (one pass each)
+with ``rpt_ready`` high, consecutive reports are at most 600 cycles apart.
+With back-to-back passes they are 2 (255 + N) cycles apart: 574 at N = 32.
+
+Lane timing
+~~~~~~~~~~~
+
+In stream cycle c of a part, every lane of group g receives the derotated
+sample y_g(c), registered once at the group head and broadcast through a
+buffer tree. The replica bits travel lane to lane through a register chain,
+so lane k receives replica bit n in cycle c = k + n and accumulates
+
+    A_k = sum over n = 0..255 of y_g(k + n) * conj(r(n))
+
+starting k cycles after lane 0. If the sample bus ever takes a pipeline
+register inside a band, the replica chain takes a matching register at the
+same lane boundary, so every lane keeps its offset.
+
+Lane k finishes its PSS sum in cycle 255 + k and starts its SSS sum in cycle
+255 + W_p + k of the pass, so each lane has W_p - 1 idle cycles between the
+two sums. Each lane hands its sum to the group result bus in the cycle after
+it finishes, lanes in order, one per cycle. The SSS readout of a pass
+overlaps the first cycles of the next pass, whose lanes start their PSS sums
+at least W_p cycles later.
+
+Lane enables and the mask
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group has a chain of one-bit registers beside the replica chain that
+carries the accumulate window (1 for the 256 cycles of each part) and its
+first-cycle and result markers, one lane per cycle. The pass's mask is held
+as N bits in a register at the group head, loaded at the pass's first stream
+cycle and held for the whole pass. Lane k uses mask bit k together with the
+window bit that reaches it, so a lane takes the mask of the pass whose window
+it is in. Every lane of the previous pass has finished accumulating before
+the head register changes, because the last lane's SSS sum ends W_p cycles
+before the pass ends. A short pass followed by a wide one therefore never
+opens a lane early, and lanes beyond a short window stay closed.
+
+A mask bit that travelled down the chain with the window would give every
+lane of a pass the same bit, since lane k samples at cycle k the bit that lane
+0 sampled at cycle 0. The head register avoids that.
+
+Hypothesis order and the peak
+-----------------------------
+
+The energy of hypothesis (pass p, lane k, group g) is
+
+    E = A_I,PSS^2 + A_Q,PSS^2 + A_I,SSS^2 + A_Q,SSS^2
+
+The beam's peak is the hypothesis with the largest E over all its passes.
+Among equal energies the one with the lowest timing offset wins, and among
+those the lowest group. The peak position is p_peak = base_p + k (a signed
+sample index) and the peak group g_peak. The peak energy E_peak is the
+measurement M of the RSRP filter.
+
+Number formats
+--------------
+
+Samples, replicas and the derotator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Snapshot samples are 8-bit two's complement I and Q. A replica sample r(n) is
+a pair of sign bits: bit value 0 means +1 and 1 means -1, for I and Q.
+
+The NCO of group g adds the trial frequency f_g (24 bits, two's complement,
+in units of 2^-24 cycles per sample) to a 24-bit phase every stream cycle,
+starting from phase 0 in cycle 0 of each part:
+
+    phase(c) = (c * f_g) mod 2^24
+
+The top ten bits i = phase[23:14] index the cosine and sine tables
+
+    C(i) = round(511 * cos(2 pi i / 1024))
+    S(i) = round(511 * sin(2 pi i / 1024))
+
+rounded to the nearest integer (no entry is a tie), 10-bit two's complement,
+-511 to 511. The derotated sample is x * exp(-j theta):
+
+    v_I = x_I * C + x_Q * S
+    v_Q = x_Q * C - x_I * S
+    y   = saturate8((v + 256) >> 9)      (arithmetic shift, that is, rounded half up)
+
+where saturate8 clamps to -128..127. The tables are generated by
+``scripts/gen_sincos.py`` into ``rtl/ncm_sincos_table.sv``.
+
+Lane accumulators
+~~~~~~~~~~~~~~~~~
+
+The lane product with the conjugate replica is
+
+    I part: y_I * r_I + y_Q * r_Q
+    Q part: y_Q * r_I - y_I * r_Q
+
+Each part lies in -256..256 (for example -128 * -1 + -128 * -1 = 256), and a
+sum of 256 of them lies in -65,536..65,536. The accumulators are therefore 18
+bits, two's complement, and never overflow.
+
+Energies
+~~~~~~~~
+
+A squared accumulator is at most 65,536^2 = 2^32, so one part's energy
+A_I^2 + A_Q^2 is at most 2^33 (34 bits unsigned), and the sum of PSS and SSS
+energies at most 2^34, held in 35 bits unsigned. The PSS energy store holds
+34 bits a hypothesis.
+
+Beam context
+~~~~~~~~~~~~
+
+=====================  =========================================  =======================================
+Field                  Format                                     Range
+=====================  =========================================  =======================================
+timing t               unsigned Q14.4 samples, 18 bits            0 to 16,383.9375
+frequency f            two's complement, 24 bits, NCO units       wraps modulo 2^24
+filtered RSRP F        unsigned, 35 bits, energy units            0 to 2^35 - 1
+rsrp_valid             1 bit                                      F holds a filtered value
+=====================  =========================================  =======================================
+
+Tracking
+--------
+
+Trial frequencies
+~~~~~~~~~~~~~~~~~
+
+With F frequencies and the half spacing ``FSTEP`` (16 bits unsigned), the
+trial frequency of group g is
+
+    e_g = (2g - F + 1) * FSTEP
+    f_g = (f + e_g) mod 2^24
+
+so F = 4 gives -3, -1, +1, +3 half steps around the estimate, F = 2 gives -1
+and +1, F = 3 gives -2, 0, +2 and F = 1 the estimate itself.
+
+Timing and frequency loops
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loops are first order with power-of-two gains 2^-Kt and 2^-Kf (register
+``GAINS``; shifts are arithmetic, rounding toward minus infinity). In track
+mode:
+
+    e_t   = 16 * p_peak - t                       (signed)
+    t_new = clamp(t + (e_t >>> Kt), 0, 2^18 - 1)
+    f_new = (f + (e_g_peak >>> Kf)) mod 2^24
+
+In acquire mode the gains are bypassed:
+
+    t_new = clamp(16 * p_peak, 0, 2^18 - 1)
+    f_new = (f + e_g_peak) mod 2^24
+
+Layer-3 RSRP filter
+~~~~~~~~~~~~~~~~~~~
+
+The filter is F_new = (1 - a) F + a M, with a taken from the 16-entry
+coefficient table ``COEF`` by the cell's filter index. Each entry is 16 bits
+unsigned with a = COEF / 2^15, so 32,768 is a = 1 (3GPP's coefficient k = 0)
+and 16,384 is a = 1/2 (k = 4). The controller loads the table with
+a = 2^(-k/4) for the coefficients it uses:
+
+    F_new = clamp(F + ((COEF * (M - F) + 2^14) >>> 15), 0, 2^35 - 1)
+
+where M - F is a signed 36-bit difference and the product is 52 bits. In
+acquire mode, or when rsrp_valid is 0, the filter restarts: F_new = M. Every
+update sets rsrp_valid.
+
+Reports
+-------
+
+Every beam of a run gets exactly one report, in run order (see Runs). The
+report carries the updated estimates, with the RSRP in a short floating-point
+form: exponent e = max(0, bitlen(F_new) - 20) and mantissa F_new >> e, where
+bitlen is the position of the highest set bit plus one. The exponent is at
+most 15 since F_new has 35 bits. The format is in the interface description.
+
+Tracking holds two report slots. The scheduler reserves a slot before it
+starts a beam's first pass and waits while none is free; the slot is freed
+when its report is taken. So a stalled report port holds back passes instead
+of losing results. With ``rpt_ready`` high the slots never stall the passes,
+since a beam's report is ready some 20 cycles after its last pass while the
+next beam's passes take at least 512 cycles.
+
+Runs
+----
+
+A run is started by a RUN command and covers the cell list at that moment.
+Cells are taken in ascending cell number, and within a cell the beams in its
+beam mask in ascending order; beam b of cell c is context beam 4c + b. For
+each beam the scheduler reads its two context words, runs its passes, and
+tracking writes the two updated words and fills the report.
+
+While a run is in progress, from the cycle after the RUN word is taken until
+the run's last report is taken, ``cmd_ready`` is low, so commands wait. The
+configuration that the run uses (gains, ``FSTEP``, ``SSS_OFFSET`` and the
+coefficient table) is copied from the staged registers when the RUN word is
+taken, so ring writes during a run take effect at the next run. A run whose
+list is empty ends at once with no report. At the end of every run the cell
+list is cleared.
+
+A RUN that is taken while a capture is in progress, or before a snapshot is
+complete, waits until the snapshot-complete flag is set.
+
+Abort
+~~~~~
+
+``dfe_first`` with ``dfe_valid`` high while a run is streaming passes aborts
+the run, because the DFE has no back-pressure. The pass in flight is
+discarded. A beam whose context update has been written keeps its normal
+report. Every other beam of the run gets a report flagged as aborted, in run
+order, and its context is left as it was. Which beam is the first aborted one
+depends on the cycle of ``dfe_first``. The new capture then proceeds as usual.
+While a run is still waiting for a snapshot, ``dfe_first`` only restarts the
+capture, and the run keeps waiting.
+
+Configuration ring
+------------------
+
+The configuration arrives on an 8-bit register ring clocked by ``ring_clk``
+(100 MHz, asynchronous to ``clk``). The ring node forwards every frame with
+one cycle of delay, takes the frames addressed to it, and passes each register
+write to the core through a four-phase request and acknowledge handshake. The
+request carries a 7-bit address and a data byte that the ring side holds
+stable until the acknowledge is seen. The frame format and register map are in
+the interface description.
+
+The core side of the crossing synchronizes the request with two flops. Its
+acknowledge is a plain register without reset that follows the synchronized
+request, also during a core reset. The core performs a write only on a rising
+edge of the synchronized request and only outside reset. A write that reaches
+the core while it is in reset is therefore acknowledged and dropped, and an
+old request that is still high after a core reset is not taken as a new one.
+
+The ring side waits for the acknowledge to fall before it raises a new
+request. A write frame that completes while the crossing is still busy is
+dropped, and the sticky ``overrun`` bit of ``STATUS`` is set. A write reaches
+the core's registers within 40 ns of its frame's last byte.
+
+Replica writes
+~~~~~~~~~~~~~~
+
+``REPLICA_SEL`` chooses the memory (PSS or SSS) and the word address and
+clears the byte position. Each ``REPLICA_DATA`` write puts a byte into the
+staging word at the next position, byte 0 into bits [7:0]. The 32nd byte
+completes the word, which is written to the SRAM in the next cycle that the
+replica feed does not read that SRAM (within two cycles), and the word
+address then advances by one, so 64 writes load one cell slot. Cell slot c
+holds samples 0 to 127 of its replica at word 2c and samples 128 to 255 at
+word 2c + 1. Sample n = 128 (w mod 2) + m of a word has its I sign at bit 2m
+and its Q sign at bit 2m + 1.
+
+Replica words are written as they complete, during a run too. A pass of a
+cell whose slot is being written may use old or new words: the order is free.
+Passes of other cells are not affected.
+
+Clocks, resets and modes
+------------------------
+
+==============  ==========================================  ========================================
+Name            Kind                                        Value
+==============  ==========================================  ========================================
+``clk``         core clock                                  941 ps in ``func``, 10 ns in ``shift``
+``ring_clk``    ring clock, asynchronous to ``clk``         10 ns in both modes
+``rst_n``       core reset, active low                      asserted asynchronously into the synchronizer
+``ring_rst_n``  ring reset, active low                      the same, on ``ring_clk``
+``func``        main mode                                   ``scan_en`` = 0, ``scan_mode`` = 0
+``shift``       scan shift                                  ``scan_en`` = 1, ``scan_mode`` = 1
+==============  ==========================================  ========================================
+
+Reset of each domain
+~~~~~~~~~~~~~~~~~~~~
+
+Each domain has its reset synchronizer (``ncm_reset_sync``: two flops with an
+asynchronous clear, the only registers with one) followed by two plain flops.
+The output of the second plain flop is the domain's reset, used synchronously
+everywhere, so both assertion and release are synchronous to the domain's
+clock and timed. The ready and valid outputs are gated combinationally by the
+same reset.
+
+Let e_a be the first rising edge of the domain's clock after its reset input
+falls and e_r the first rising edge after it rises. The domain's registers
+take their reset values at every edge from e_a + 2 to e_r + 3 inclusive. A
+reset pulse of any length, even one between two edges, gives at least two
+such edges. From just after edge e_a + 1 until just after e_r + 3:
+
+* ``cmd_ready`` and ``rpt_valid`` are low (core), ``ring_out_valid`` is low
+  (ring), so no transfer is taken at an edge at which the logic behind the
+  port is in reset;
+* DFE samples (core) and ring bytes (ring) are dropped.
+
+A transfer offered at e_r + 4 is taken as usual. In ``shift`` mode
+``scan_mode`` holds both synchronized resets inactive and the synchronizers'
+clears off.
+
+A core reset alone clears the scheduler (cell list, run, a half-received SEED),
+the capture and the snapshot-complete flag, the report slots, the energy unit
+and the replica staging (byte position, word address and memory select). A
+run in progress is lost with its unsent reports; beams whose context was
+already written keep the update. The snapshot, replica and context SRAMs keep
+their contents, and so do the configuration registers, which have no reset:
+after power-up the controller writes the configuration and the replicas and
+seeds each beam before the first run. The ring crossing's acknowledge keeps
+following the ring's request, so a ring write in flight completes its
+handshake and is dropped if it reaches the core during the reset.
+
+A ring reset alone clears the ring node: the frame byte count, the output
+register, the crossing request and the overrun bit. A frame in progress is
+lost. The core is not affected; a request that was high falls, and the core's
+acknowledge follows it down.
+
+Clock gating
+~~~~~~~~~~~~
+
+Gating is hierarchical. A group clock gate at the head of each band stops the
+band's whole subtree when the group has no pass in flight; its enable is a
+register in the scheduler, set from the next pass's mask one cycle ahead of
+the band. A lane clock gate stops each lane's accumulators outside its
+accumulate window or outside the mask. The chain registers that carry the
+replica bits, the window and its markers run on the group clock, so a masked
+lane still passes them on. Each lane enable is a register output one lane
+away, one cycle ahead of its lane, so no long enable net fans out from the
+scheduler across the array.
+
+Every hand-placed clock gate is open while its domain is in reset, so that
+registers behind it see a synchronous reset. Operand isolation holds the
+sample inputs of a masked lane and of an idle derotator at zero, so the
+broadcast buses do not toggle their adders. Synthesis infers gates for the
+other enabled registers. At least 90% of flops sit behind a clock gate.
+
+Scan
+~~~~
+
+The RTL has the scan ports ``scan_en``, ``scan_mode``, ``scan_in[7:0]`` and
+``scan_out[7:0]``, with ``scan_out`` tied low, so that the pins are fixed
+from the first floorplan. The flow replaces the flops by scan flops and
+stitches eight chains by location. Chain 7 holds the ring-domain registers
+alone, so no shift path crosses clocks, and chains 0 to 6 split the core
+registers evenly. The ASAP7 scan flops have no asynchronous reset, which is
+why every register but the two reset synchronizers resets synchronously or
+not at all. ``scan_en`` drives the test enable of every clock gate.
+
+Datapath structure
+------------------
+
+Data flow in one pass:
+
+1. The scheduler issues a pass descriptor: base_p, W_p, F, the four trial
+   frequencies, the cell slot, and markers for a beam's first and last pass.
+2. The snapshot read sequencer turns it into one word address per cycle. The
+   selected bank reads, the 16-bit sample is selected beside the macro and
+   registered, and out-of-range samples are forced to zero.
+3. The replica feed reads the cell's PSS, then SSS words and shifts out one
+   bit pair per cycle, delayed to match the sample.
+4. Each group head derotates the sample at its own frequency (NCO, table,
+   multiply, round and saturate, a few pipeline stages), registers it once
+   and drives it down the band with the replica chain and the window chain.
+5. The lanes accumulate; the result bus returns the PSS, then the SSS sums in
+   lane order.
+6. The energy unit squares the sums, holds the PSS energies of each group
+   until the matching SSS energies arrive, adds them, and keeps the beam's
+   running peak.
+7. At the end of the beam's last pass, tracking computes the update, writes
+   the context and fills the beam's report slot.
+
+The descriptor travels beside the data, delayed to each stage, so that the
+next pass's frequencies, mask and replica pointers are loaded at the pass
+boundary without a bubble.
+
+Floorplan
+---------
+
+The outline is a 1.4:1 rectangle, wider than tall, so that the data flow runs
+along its length from the DFE on the west to the controller on the east.
+Utilization is standard cells plus macros over the core area, 56% at the
+start. The macros take 4 x 2,793 + 2 x 1,556.1 + 702.2 = 14,986 um2. The core
+area is derived from the synthesized cell area at each run until RTL freeze,
+when it is fixed.
+
+::
+
+              north: ring_*
+    +---------+--+---------+------+------------------------+-------------+
+    | SNAP A1 |  | SNAP B1 | head | group 3 lanes          | replica     |
+    | MY      |ch| R0      | head | group 2 lanes          | pair, config|
+    |==== blockage ========|      |                        | energy      |  east:
+    | SNAP A0 |ch| SNAP B0 | head | group 1 lanes          | scheduler   |  cmd_*, rpt_*
+    | MY      |  | R0      | head | group 0 lanes          | tracking CTX|
+    +---------+--+---------+------+------------------------+-------------+
+    west: dfe_*      south: clk, rst_n, scan_*
+
+The four snapshot SRAMs form a 2 x 2 block flush with the west, south and
+north core edges. Their pins are on one side only, so column A is mirrored and
+both columns face a channel of about 24 um that holds the capture word
+register and the sample select. Each macro's 256-bit read word is reduced to
+the 16-bit sample beside the macro. The strip between the rows carries the
+DFE wires into the channel and is a hard placement blockage if it is under
+14 um tall, since shorter rows get no taps. If the core is under 170 um tall,
+the north pair moves east of the south pair instead.
+
+The group heads sit just east of the snapshot block, one per band, and the
+lanes fill four horizontal bands, group 0 in the south. The energy unit takes
+the east ends of the bands. The replica pair sits on the north edge at the
+east, beside the configuration unit and under the ring pins, and the context
+SRAM sits on the south edge near tracking with its pins facing west.
+
+Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
+and M8 and M9 straps with the block's supply pins on M9; macros connect
+through M5 straps across their M4 pins. Static IR drop stays under 3% of the
+supply with 3.0 mW for each snapshot SRAM and 1.5 mW for each smaller one
+(an estimate, since the SRAM views are typical only). The clock enters at the
+middle of the south edge.
