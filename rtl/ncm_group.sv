@@ -1,0 +1,239 @@
+// One correlator group: a derotator at the head and LANES timing hypotheses
+// in a band. The derotated sample is registered once at the head and reaches
+// every lane in the same cycle, while the replica bits and window markers move
+// east one lane per cycle, so lane k correlates sample c + k with replica bit
+// c. Finished sums leave in lane order through an AND-OR bus registered at the
+// east end. The band clock opens one cycle before a pass with lanes in use
+// reaches the band and closes once the band has drained.
+module ncm_group #(
+  parameter int LANES = 32
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+  input  logic                    in_valid,
+  input  logic                    in_pass_start,
+  input  logic                    in_part_start,
+  input  logic                    in_window,
+  input  logic signed [7:0]       in_i,
+  input  logic signed [7:0]       in_q,
+  input  logic                    in_replica_i,
+  input  logic                    in_replica_q,
+  input  logic [23:0]             in_frequency,
+  input  logic [LANES-1:0]        in_mask,
+  output logic                    out_valid,
+  output logic signed [17:0]      out_i,
+  output logic signed [17:0]      out_q
+);
+
+  // The band must run until the last window marker has left lane LANES-1 and
+  // out_valid has fallen, else stale markers would wake up with the next pass.
+  localparam int DRAIN = LANES + 4;
+  localparam int DRAIN_BITS = $clog2(DRAIN + 1);
+
+  logic                     mask_any;
+  logic                     pass_live;
+  logic                     take;
+  logic                     taken;
+  logic                     next_in_window;
+  logic [LANES-1:0]         mask;
+
+  logic                     live_1;
+  logic                     live_2;
+  logic                     live_3;
+  logic                     window_1;
+  logic                     first_1;
+  logic                     first_2;
+  logic                     first_3;
+  logic                     last_2;
+  logic                     last_3;
+  logic                     replica_i_1;
+  logic                     replica_q_1;
+  logic                     replica_i_2;
+  logic                     replica_q_2;
+  logic                     replica_i_3;
+  logic                     replica_q_3;
+
+  logic [DRAIN_BITS-1:0]    drain;
+  logic                     band_enable;
+  logic                     band_clk;
+
+  logic signed [7:0]        sample_i;
+  logic signed [7:0]        sample_q;
+
+  logic                     chain_replica_i [LANES+1];
+  logic                     chain_replica_q [LANES+1];
+  logic                     chain_first [LANES+1];
+  logic                     chain_last [LANES+1];
+  logic [LANES-1:0]         done;
+  logic signed [17:0]       sum_i [LANES];
+  logic signed [17:0]       sum_q [LANES];
+
+  logic                     result_valid;
+  logic signed [17:0]       result_i;
+  logic signed [17:0]       result_q;
+
+  // pass state and mask at the head
+  // The OR of in_mask feeds only two flops, because in_mask comes from afar.
+  // Stage 1 therefore takes the first sample of every pass, and unused
+  // groups are isolated from stage 2 on.
+  assign mask_any = |in_mask;
+  assign take = in_valid && (in_pass_start || pass_live);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_live <= 1'b0;
+      live_1 <= 1'b0;
+    end else begin
+      if (in_valid && in_pass_start) begin
+        pass_live <= mask_any;
+      end
+      live_1 <= in_valid && (in_pass_start ? mask_any : pass_live);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_pass_start) begin
+      mask <= in_mask;
+    end
+  end
+
+  // derotator, four stages to the broadcast register
+  ncm_derotator u_derotator (
+    .clk            (clk),
+    .reset          (reset),
+    .take           (take),
+    .live           (live_1),
+    .part_start     (in_part_start),
+    .load_frequency (in_valid && in_pass_start),
+    .frequency      (in_frequency),
+    .in_i           (in_i),
+    .in_q           (in_q),
+    .out_i          (sample_i),
+    .out_q          (sample_q)
+  );
+
+  // markers and replica bits, matched to the derotator stages
+  assign next_in_window = in_valid && in_window && !in_part_start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken <= 1'b0;
+      live_2 <= 1'b0;
+      live_3 <= 1'b0;
+      window_1 <= 1'b0;
+      first_1 <= 1'b0;
+      first_2 <= 1'b0;
+      first_3 <= 1'b0;
+      last_2 <= 1'b0;
+      last_3 <= 1'b0;
+    end else begin
+      taken <= take;
+      live_2 <= live_1;
+      live_3 <= live_2;
+      window_1 <= take && in_window;
+      first_1 <= take && in_window && in_part_start;
+      first_2 <= live_1 && first_1;
+      first_3 <= first_2;
+      last_2 <= live_1 && window_1 && !next_in_window;
+      last_3 <= last_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take || taken) begin
+      replica_i_1 <= take && in_replica_i;
+      replica_q_1 <= take && in_replica_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (live_1 || live_2) begin
+      replica_i_2 <= live_1 && replica_i_1;
+      replica_q_2 <= live_1 && replica_q_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (live_2 || live_3) begin
+      replica_i_3 <= replica_i_2;
+      replica_q_3 <= replica_q_2;
+    end
+  end
+
+  // band clock gate
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain <= '0;
+      band_enable <= 1'b0;
+    end else begin
+      if (live_2) begin
+        drain <= DRAIN_BITS'(DRAIN);
+      end else if (drain != '0) begin
+        drain <= drain - 1'b1;
+      end
+      band_enable <= live_2 || drain != '0;
+    end
+  end
+
+  ncm_clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      (band_enable || reset),
+    .test_enable (scan_en),
+    .gated_clk   (band_clk)
+  );
+
+  // lanes
+  assign chain_replica_i[0] = replica_i_3;
+  assign chain_replica_q[0] = replica_q_3;
+  assign chain_first[0] = first_3;
+  assign chain_last[0] = last_3;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    ncm_lane u_lane (
+      .clk          (band_clk),
+      .reset        (reset),
+      .scan_en      (scan_en),
+      .mask         (mask[k]),
+      .sample_i     (sample_i),
+      .sample_q     (sample_q),
+      .replica_i_in (chain_replica_i[k]),
+      .replica_q_in (chain_replica_q[k]),
+      .first_in     (chain_first[k]),
+      .last_in      (chain_last[k]),
+      .replica_i    (chain_replica_i[k+1]),
+      .replica_q    (chain_replica_q[k+1]),
+      .first        (chain_first[k+1]),
+      .last         (chain_last[k+1]),
+      .done         (done[k]),
+      .sum_i        (sum_i[k]),
+      .sum_q        (sum_q[k])
+    );
+  end
+
+  // result bus
+  always_comb begin
+    result_i = '0;
+    result_q = '0;
+    for (int k = 0; k < LANES; k++) begin
+      result_i = result_i | (done[k] ? sum_i[k] : 18'sd0);
+      result_q = result_q | (done[k] ? sum_q[k] : 18'sd0);
+    end
+  end
+
+  assign result_valid = |done;
+
+  always_ff @(posedge band_clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= result_valid;
+    end
+  end
+
+  always_ff @(posedge band_clk) begin
+    out_i <= result_i;
+    out_q <= result_q;
+  end
+
+endmodule
