@@ -154,18 +154,25 @@ Lane enables and the mask
 
 Each group has a chain of one-bit registers beside the replica chain that
 carries the accumulate window (1 for the 256 cycles of each part) and its
-first-cycle and result markers, one lane per cycle. The pass's mask is held
-as N bits in a register at the group head, loaded at the pass's first stream
-cycle and held for the whole pass. Lane k uses mask bit k together with the
-window bit that reaches it, so a lane takes the mask of the pass whose window
-it is in. Every lane of the previous pass has finished accumulating before
-the head register changes, because the last lane's SSS sum ends W_p cycles
-before the pass ends. A short pass followed by a wide one therefore never
-opens a lane early, and lanes beyond a short window stay closed.
+first-cycle and last-cycle markers, one lane per cycle. The pass's mask is
+held as N bits in a register at the group head, loaded at the pass's first
+stream cycle and held for the whole pass. Lane k takes mask bit k when the
+first-cycle marker of a window reaches it and keeps it until that window's
+last cycle, so a lane takes the mask of the pass whose window it is in.
+
+The window chain runs through every lane, masked or not, so the SSS window of
+a short pass reaches lanes W_p to N-1 after the next pass has begun. Those
+lanes sampled a zero mask bit when that window arrived, and the last lane
+samples its SSS mask bit in cycle 254 + W_p + N, before the next pass starts
+in cycle 510 + 2 W_p. A short pass followed by a wide one therefore never
+opens a lane early, and lanes beyond a short window stay closed. The last
+lane's SSS sum ends in the last cycle of the pass.
 
 A mask bit that travelled down the chain with the window would give every
-lane of a pass the same bit, since lane k samples at cycle k the bit that lane
-0 sampled at cycle 0. The head register avoids that.
+lane of a pass the same bit, since lane k samples in cycle k the bit that
+lane 0 sampled in cycle 0. A window bit simply ANDed with the head register
+would take the next pass's mask for the tail of a short pass's window. The
+head register with a per-lane sample at the first marker avoids both.
 
 Hypothesis order and the peak
 -----------------------------
@@ -233,14 +240,17 @@ energies at most 2^34, held in 35 bits unsigned. The PSS energy store holds
 Beam context
 ~~~~~~~~~~~~
 
-=====================  =========================================  =======================================
-Field                  Format                                     Range
-=====================  =========================================  =======================================
-timing t               unsigned Q14.4 samples, 18 bits            0 to 16,383.9375
-frequency f            two's complement, 24 bits, NCO units       wraps modulo 2^24
-filtered RSRP F        unsigned, 35 bits, energy units            0 to 2^35 - 1
-rsrp_valid             1 bit                                      F holds a filtered value
-=====================  =========================================  =======================================
+=====================  =========================================  ================================  ================
+Field                  Format                                     Range                             Context bits
+=====================  =========================================  ================================  ================
+timing t               unsigned Q14.4 samples, 18 bits            0 to 16,383.9375                  word 2b [17:0]
+frequency f            two's complement, 24 bits, NCO units       wraps modulo 2^24                 word 2b [41:18]
+filtered RSRP F        unsigned, 35 bits, energy units            0 to 2^35 - 1                     word 2b+1 [34:0]
+rsrp_valid             1 bit                                      F holds a filtered value          word 2b+1 [35]
+=====================  =========================================  ================================  ================
+
+Beam b's context is words 2b and 2b + 1 of the context SRAM; the other bits
+are written as zero.
 
 Tracking
 --------
@@ -327,14 +337,20 @@ complete, waits until the snapshot-complete flag is set.
 Abort
 ~~~~~
 
-``dfe_first`` with ``dfe_valid`` high while a run is streaming passes aborts
-the run, because the DFE has no back-pressure. The pass in flight is
-discarded. A beam whose context update has been written keeps its normal
-report. Every other beam of the run gets a report flagged as aborted, in run
-order, and its context is left as it was. Which beam is the first aborted one
-depends on the cycle of ``dfe_first``. The new capture then proceeds as usual.
-While a run is still waiting for a snapshot, ``dfe_first`` only restarts the
-capture, and the run keeps waiting.
+``dfe_first`` with ``dfe_valid`` high while a run still has passes to stream
+aborts the run, because the DFE has no back-pressure. The pass in flight is
+discarded: it runs to its end on zero samples, since snapshot reads stop as
+the capture starts, and its results are ignored. A beam whose peak has
+reached the tracking unit before the abort is completed as usual, with its
+context update and its normal report. Every other beam of the run gets a
+report flagged as aborted, in run order, and its context is left as it was.
+Which beam is the first aborted one depends on the cycle of ``dfe_first``.
+The new capture then proceeds as usual.
+
+Once the run's last pass has streamed, ``dfe_first`` only starts the capture
+and the run completes normally. While a run is still waiting for a snapshot,
+``dfe_first`` only restarts the capture, and the run keeps waiting. A run
+whose list is empty ends at once, even before any snapshot is complete.
 
 Configuration ring
 ------------------
