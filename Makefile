@@ -8,7 +8,7 @@ CONFIG := signoff/biwa_ncm.toml
 help:
 	@echo "make bench      testbench on the RTL (sign-off groups lock, design, bench)"
 	@echo "make mutants    bench plus mutants"
-	@echo "make synth floorplan place eqcheck early check-floorplan   flow stages"
+	@echo "make synth floorplan place equivalence early check-floorplan   flow stages"
 	@echo "make test       what CI runs"
 
 # Generated sine and cosine tables
@@ -25,4 +25,4 @@ mutants:
 include tools/flow.mk
 include flow/stages.mk
 
-test: mutants synth floorplan place eqcheck early check-floorplan check-floorplan-selftest
+test: mutants synth floorplan place equivalence early check-floorplan check-floorplan-selftest

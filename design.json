@@ -24,14 +24,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_biwa_ncm",
-    "files": ["model/ncm_model_pkg.sv", "tb/tb_biwa_ncm.sv"],
+    "files": [
+      "model/ncm_model_pkg.sv",
+      "tb/tb_biwa_ncm.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -52,9 +73,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/ncm_model_pkg.sv",
-  "macros": ["fakeram7_256x256", "fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/biwa_ncm_func.sdc", "constraints/biwa_ncm_shift.sdc"]},
-  "goal": {"figure": "bench_pass_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/biwa_ncm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

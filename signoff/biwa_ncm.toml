@@ -4,9 +4,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/synth/biwa_ncm.v"
+def = "build/flow/final/biwa_ncm.def"
+gds = "build/flow/final/biwa_ncm.gds"
 
 [[mode]]
 name = "func"
@@ -35,7 +35,7 @@ from_ns = "full_from_ns"
 to_ns = "full_to_ns"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted by the flow after the floorplan"
+reason = "scan flops are swapped in after the floorplan and stitched into eight chains after a first global placement"
