@@ -1,10 +1,12 @@
 // Derotator of one group: a 24-bit NCO, the cosine and sine table, and the
 // complex multiply by exp(-j theta), rounded half up and saturated to 8 bits.
-// Four register stages lead from the input sample to the output register,
-// which is the group head register that drives the lane band. Each stage
-// loads only while it or its input holds a live sample, so an idle derotator
-// flushes to zero and then stops.
-module ncm_derotator (
+// Five register stages lead from the input sample to the output register,
+// which is the group head register that drives the lane band in COPIES
+// copies. Each stage loads only while it or its input holds a live sample, so
+// an idle derotator flushes to zero and then stops.
+module ncm_derotator #(
+  parameter int COPIES = 1
+) (
   input  logic               clk,
   input  logic               reset,
   input  logic               take,            // capture in_i and in_q and advance the NCO
@@ -14,13 +16,14 @@ module ncm_derotator (
   input  logic        [23:0] frequency,
   input  logic signed [7:0]  in_i,
   input  logic signed [7:0]  in_q,
-  output logic signed [7:0]  out_i,
-  output logic signed [7:0]  out_q
+  output logic signed [7:0]  out_i [COPIES],
+  output logic signed [7:0]  out_q [COPIES]
 );
 
   logic               taken;
   logic               live_table;
-  logic               live_product;
+  logic               live_partial;
+  logic               live_sum;
   logic               live_out;
 
   logic        [23:0] frequency_held;
@@ -35,26 +38,44 @@ module ncm_derotator (
   logic signed [7:0]  table_i;
   logic signed [7:0]  table_q;
 
-  logic signed [16:0] product_ic;
-  logic signed [16:0] product_qs;
-  logic signed [16:0] product_qc;
-  logic signed [16:0] product_is;
+  logic signed [4:0]  cosine_high;
+  logic signed [4:0]  sine_high;
+  logic signed [5:0]  cosine_low;
+  logic signed [5:0]  sine_low;
+
+  logic signed [12:0] partial_ic_high;
+  logic signed [12:0] partial_qs_high;
+  logic signed [12:0] partial_qc_high;
+  logic signed [12:0] partial_is_high;
+  logic signed [12:0] partial_ic_low;
+  logic signed [12:0] partial_qs_low;
+  logic signed [12:0] partial_qc_low;
+  logic signed [12:0] partial_is_low;
+
+  logic signed [13:0] sum_i_high;
+  logic signed [13:0] sum_q_high;
+  logic signed [13:0] sum_i_low;
+  logic signed [13:0] sum_q_low;
 
   logic signed [17:0] rotated_i;
   logic signed [17:0] rotated_q;
+  logic signed [7:0]  saturated_i;
+  logic signed [7:0]  saturated_q;
 
   // stage valid bits
   always_ff @(posedge clk) begin
     if (reset) begin
       taken <= 1'b0;
       live_table <= 1'b0;
-      live_product <= 1'b0;
+      live_partial <= 1'b0;
+      live_sum <= 1'b0;
       live_out <= 1'b0;
     end else begin
       taken <= take;
       live_table <= live;
-      live_product <= live_table;
-      live_out <= live_product;
+      live_partial <= live_table;
+      live_sum <= live_partial;
+      live_out <= live_sum;
     end
   end
 
@@ -94,24 +115,52 @@ module ncm_derotator (
     end
   end
 
-  // stage 3: the four products
+  // stage 3: partial products of the upper and lower table bits
+  // The 8 x 10 multiply with its sums does not fit one cycle, so each table
+  // value is split as 32 * high + low, with the low five bits unsigned.
+  assign cosine_high = table_cosine[9:5];
+  assign sine_high = table_sine[9:5];
+  assign cosine_low = {1'b0, table_cosine[4:0]};
+  assign sine_low = {1'b0, table_sine[4:0]};
+
   always_ff @(posedge clk) begin
-    if (live_table || live_product) begin
-      product_ic <= 17'(table_i * table_cosine);
-      product_qs <= 17'(table_q * table_sine);
-      product_qc <= 17'(table_q * table_cosine);
-      product_is <= 17'(table_i * table_sine);
+    if (live_table || live_partial) begin
+      partial_ic_high <= 13'(table_i * cosine_high);
+      partial_qs_high <= 13'(table_q * sine_high);
+      partial_qc_high <= 13'(table_q * cosine_high);
+      partial_is_high <= 13'(table_i * sine_high);
+      partial_ic_low <= 13'(table_i * cosine_low);
+      partial_qs_low <= 13'(table_q * sine_low);
+      partial_qc_low <= 13'(table_q * cosine_low);
+      partial_is_low <= 13'(table_i * sine_low);
     end
   end
 
-  // stage 4: sums, rounding and saturation
-  assign rotated_i = 18'(product_ic) + 18'(product_qs) + 18'sd256;
-  assign rotated_q = 18'(product_qc) - 18'(product_is) + 18'sd256;
-
+  // stage 4: complex sums of each half, rounding constant in the low half
   always_ff @(posedge clk) begin
-    if (live_product || live_out) begin
-      out_i <= saturate(rotated_i[17:9]);
-      out_q <= saturate(rotated_q[17:9]);
+    if (live_partial || live_sum) begin
+      sum_i_high <= 14'(partial_ic_high) + 14'(partial_qs_high);
+      sum_q_high <= 14'(partial_qc_high) - 14'(partial_is_high);
+      sum_i_low <= 14'(partial_ic_low) + 14'(partial_qs_low) + 14'sd256;
+      sum_q_low <= 14'(partial_qc_low) - 14'(partial_is_low) + 14'sd256;
+    end
+  end
+
+  // stage 5: halves joined, saturation
+  assign rotated_i = (18'(sum_i_high) <<< 5) + 18'(sum_i_low);
+  assign rotated_q = (18'(sum_q_high) <<< 5) + 18'(sum_q_low);
+  assign saturated_i = saturate(rotated_i[17:9]);
+  assign saturated_q = saturate(rotated_q[17:9]);
+
+  // head register copies
+  // Every copy loads the same value and drives its own segment of the band,
+  // so synthesis must keep them apart (they are kept by name).
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    always_ff @(posedge clk) begin
+      if (live_sum || live_out) begin
+        out_i[copy] <= saturated_i;
+        out_q[copy] <= saturated_q;
+      end
     end
   end
 

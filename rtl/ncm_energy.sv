@@ -155,7 +155,7 @@ module ncm_energy #(
       start_1 <= 1'b0;
       end_1 <= 1'b0;
       used_1 <= '0;
-    end else begin
+    end else if (take || valid_1) begin
       valid_1 <= take;
       sss_1 <= take && sss;
       start_1 <= take && sss && lane == '0 && current.first;
@@ -204,7 +204,7 @@ module ncm_energy #(
       start_2 <= 1'b0;
       end_2 <= 1'b0;
       used_2 <= '0;
-    end else begin
+    end else if (valid_1 || valid_2) begin
       valid_2 <= valid_1;
       sss_2 <= sss_1;
       start_2 <= start_1;
@@ -240,10 +240,11 @@ module ncm_energy #(
   end
 
   // PSS energy store, one clock gate per lane word
+  // A select bit is set only in the cycle after valid_1, so the enable covers every change.
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       write_select_2 <= '0;
-    end else begin
+    end else if (valid_1 || valid_2) begin
       for (int k = 0; k < LANES; k++) begin
         write_select_2[k] <= valid_1 && !sss_1 && lane_1 == LANE_BITS'(k);
       end
@@ -274,7 +275,7 @@ module ncm_energy #(
       valid_3 <= 1'b0;
       start_3 <= 1'b0;
       end_3 <= 1'b0;
-    end else begin
+    end else if (valid_2 || valid_3) begin
       valid_3 <= sss_2;
       start_3 <= start_2;
       end_3 <= end_2;
@@ -301,7 +302,7 @@ module ncm_energy #(
       valid_4 <= 1'b0;
       start_4 <= 1'b0;
       end_4 <= 1'b0;
-    end else begin
+    end else if (valid_3 || valid_4) begin
       valid_4 <= valid_3;
       start_4 <= start_3;
       end_4 <= end_3;
@@ -324,7 +325,7 @@ module ncm_energy #(
       valid_5 <= 1'b0;
       start_5 <= 1'b0;
       end_5 <= 1'b0;
-    end else begin
+    end else if (valid_4 || valid_5) begin
       valid_5 <= valid_4;
       start_5 <= start_4;
       end_5 <= end_4;
@@ -356,7 +357,7 @@ module ncm_energy #(
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       peak_valid <= 1'b0;
-    end else begin
+    end else if (end_5 || peak_valid) begin
       peak_valid <= end_5;
     end
   end

@@ -1,10 +1,11 @@
 // One correlator group: a derotator at the head and LANES timing hypotheses
-// in a band. The derotated sample is registered once at the head and reaches
-// every lane in the same cycle, while the replica bits and window markers move
-// east one lane per cycle, so lane k correlates sample c + k with replica bit
-// c. Finished sums leave in lane order through an AND-OR bus registered at the
-// east end. The band clock opens one cycle before a pass with lanes in use
-// reaches the band and closes once the band has drained.
+// in a band. The derotated sample is registered at the head, in one copy per
+// segment of SEGMENT lanes, and reaches every lane in the same cycle, while
+// the replica bits and window markers move east one lane per cycle, so lane k
+// correlates sample c + k with replica bit c. Finished sums leave in lane
+// order through an AND-OR bus registered at the east end. The band clock opens
+// one cycle before a pass with lanes in use reaches the band and closes once
+// the band has drained.
 module ncm_group #(
   parameter int LANES = 32
 ) (
@@ -31,6 +32,11 @@ module ncm_group #(
   localparam int DRAIN = LANES + 4;
   localparam int DRAIN_BITS = $clog2(DRAIN + 1);
 
+  // Every copy of the head register loads the same value, so no lane changes
+  // its offset.
+  localparam int SEGMENT = 8;
+  localparam int COPIES = (LANES + SEGMENT - 1) / SEGMENT;
+
   logic                     mask_any;
   logic                     pass_live;
   logic                     take;
@@ -41,25 +47,30 @@ module ncm_group #(
   logic                     live_1;
   logic                     live_2;
   logic                     live_3;
+  logic                     live_4;
   logic                     window_1;
   logic                     first_1;
   logic                     first_2;
   logic                     first_3;
+  logic                     first_4;
   logic                     last_2;
   logic                     last_3;
+  logic                     last_4;
   logic                     replica_i_1;
   logic                     replica_q_1;
   logic                     replica_i_2;
   logic                     replica_q_2;
   logic                     replica_i_3;
   logic                     replica_q_3;
+  logic                     replica_i_4;
+  logic                     replica_q_4;
 
   logic [DRAIN_BITS-1:0]    drain;
   logic                     band_enable;
   logic                     band_clk;
 
-  logic signed [7:0]        sample_i;
-  logic signed [7:0]        sample_q;
+  logic signed [7:0]        sample_i [COPIES];
+  logic signed [7:0]        sample_q [COPIES];
 
   logic                     chain_replica_i [LANES+1];
   logic                     chain_replica_q [LANES+1];
@@ -98,8 +109,10 @@ module ncm_group #(
     end
   end
 
-  // derotator, four stages to the broadcast register
-  ncm_derotator u_derotator (
+  // derotator, five stages to the broadcast registers
+  ncm_derotator #(
+    .COPIES (COPIES)
+  ) u_derotator (
     .clk            (clk),
     .reset          (reset),
     .take           (take),
@@ -121,22 +134,28 @@ module ncm_group #(
       taken <= 1'b0;
       live_2 <= 1'b0;
       live_3 <= 1'b0;
+      live_4 <= 1'b0;
       window_1 <= 1'b0;
       first_1 <= 1'b0;
       first_2 <= 1'b0;
       first_3 <= 1'b0;
+      first_4 <= 1'b0;
       last_2 <= 1'b0;
       last_3 <= 1'b0;
+      last_4 <= 1'b0;
     end else begin
       taken <= take;
       live_2 <= live_1;
       live_3 <= live_2;
+      live_4 <= live_3;
       window_1 <= take && in_window;
       first_1 <= take && in_window && in_part_start;
       first_2 <= live_1 && first_1;
       first_3 <= first_2;
+      first_4 <= first_3;
       last_2 <= live_1 && window_1 && !next_in_window;
       last_3 <= last_2;
+      last_4 <= last_3;
     end
   end
 
@@ -161,18 +180,25 @@ module ncm_group #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (live_3 || live_4) begin
+      replica_i_4 <= replica_i_3;
+      replica_q_4 <= replica_q_3;
+    end
+  end
+
   // band clock gate
   always_ff @(posedge clk) begin
     if (reset) begin
       drain <= '0;
       band_enable <= 1'b0;
     end else begin
-      if (live_2) begin
+      if (live_3) begin
         drain <= DRAIN_BITS'(DRAIN);
       end else if (drain != '0) begin
         drain <= drain - 1'b1;
       end
-      band_enable <= live_2 || drain != '0;
+      band_enable <= live_3 || drain != '0;
     end
   end
 
@@ -184,10 +210,10 @@ module ncm_group #(
   );
 
   // lanes
-  assign chain_replica_i[0] = replica_i_3;
-  assign chain_replica_q[0] = replica_q_3;
-  assign chain_first[0] = first_3;
-  assign chain_last[0] = last_3;
+  assign chain_replica_i[0] = replica_i_4;
+  assign chain_replica_q[0] = replica_q_4;
+  assign chain_first[0] = first_4;
+  assign chain_last[0] = last_4;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     ncm_lane u_lane (
@@ -195,8 +221,8 @@ module ncm_group #(
       .reset        (reset),
       .scan_en      (scan_en),
       .mask         (mask[k]),
-      .sample_i     (sample_i),
-      .sample_q     (sample_q),
+      .sample_i     (sample_i[k / SEGMENT]),
+      .sample_q     (sample_q[k / SEGMENT]),
       .replica_i_in (chain_replica_i[k]),
       .replica_q_in (chain_replica_q[k]),
       .first_in     (chain_first[k]),

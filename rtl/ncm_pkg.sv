@@ -2,7 +2,7 @@
 package ncm_pkg;
 
   // lanes per group of the hard macro
-  localparam int LANES_DEFAULT = 32;
+  localparam int LANES_DEFAULT = 40;
 
   // cell list
   localparam int CELLS = 32;

@@ -1,7 +1,7 @@
 // The PSS and SSS replicas of cell slot c sit at words 2c and 2c + 1 of their memories. At stream
-// cycles 0 and 128 of each part the feed reads the next word into a shift register, which gives one
-// sign pair per cycle aligned with the sample at the group heads. Completed staging words are written
-// in a cycle in which the feed does not read the same memory.
+// cycles 0 and 128 of each part the feed reads the next word into a held register, and a 7-bit index
+// selects one sign pair per cycle, aligned with the sample at the group heads. Completed staging
+// words are written in a cycle in which the feed does not read the same memory.
 module ncm_replica (
   input  logic         clk,
   input  logic         reset,
@@ -42,7 +42,9 @@ module ncm_replica (
   logic [255:0] pss_data;
   logic [255:0] sss_data;
 
-  logic [255:0] pairs;
+  logic [255:0] word;
+  logic [6:0]   index;
+  logic [1:0]   pair;
   logic         out_window;
 
   // word fetch stage
@@ -111,17 +113,35 @@ module ncm_replica (
     end
   end
 
-  // sign pair shift register
+  // held word and pair index
+  // The first pair is taken straight from the memory output in the load cycle, so the pair register
+  // runs one index ahead of the word.
   always_ff @(posedge clk) begin
     if (load) begin
-      pairs <= load_part ? sss_data : pss_data;
-    end else if (load_valid) begin
-      pairs <= {2'b00, pairs[255:2]};
+      word <= load_part ? sss_data : pss_data;
     end
   end
 
-  // The shift register has no reset, so the window masks it outside the replica.
-  assign replica_i = pairs[0] & out_window;
-  assign replica_q = pairs[1] & out_window;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      index <= 7'd0;
+    end else if (load) begin
+      index <= 7'd1;
+    end else if (load_valid) begin
+      index <= index + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      pair <= load_part ? sss_data[1:0] : pss_data[1:0];
+    end else if (load_valid) begin
+      pair <= word[{index, 1'b0} +: 2];
+    end
+  end
+
+  // The word and pair have no reset, so the window masks them outside the replica.
+  assign replica_i = pair[0] & out_window;
+  assign replica_q = pair[1] & out_window;
 
 endmodule

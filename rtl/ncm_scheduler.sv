@@ -114,6 +114,7 @@ module ncm_scheduler
   // cell list with acquire, W - 1, F - 1 and the filter index
   logic [3:0]  cell_mask [CELLS];
   logic [14:0] cell_setting [CELLS];
+  logic        beam_taken;
   logic        list_empty;
 
   // run control
@@ -256,14 +257,18 @@ module ncm_scheduler
   assign seed_data = seed_half ? 64'd0 : {22'd0, seed_write_word};
 
   // cell list
+  // A taken beam clears its bit by a write of the whole mask, so that the four bits share one enable
+  // and synthesis can gate their clock.
+  assign beam_taken = bank_state == BANK_SELECT && found_any;
+
   for (genvar c = 0; c < CELLS; c++) begin : g_cell
     always_ff @(posedge clk) begin
       if (reset || clear_command || run_end) begin
         cell_mask[c] <= '0;
       end else if (cell_command && command[27:23] == c) begin
         cell_mask[c] <= command[22:19];
-      end else if (bank_state == BANK_SELECT && found_any && found_cell == c) begin
-        cell_mask[c][found_beam] <= 1'b0;
+      end else if (beam_taken && found_cell == c) begin
+        cell_mask[c] <= cell_mask[c] & ~(4'd1 << found_beam);
       end
     end
 
@@ -320,7 +325,7 @@ module ncm_scheduler
   always_ff @(posedge clk) begin
     if (reset) begin
       abort_delay <= '0;
-    end else begin
+    end else if (abort_event || abort_delay != '0) begin
       abort_delay <= {abort_delay[2:0], abort_event};
     end
   end
@@ -617,7 +622,7 @@ module ncm_scheduler
   always_ff @(posedge clk) begin
     if (reset) begin
       pass_delay <= '0;
-    end else begin
+    end else if (stream_pass_start || pass_delay != '0) begin
       pass_delay <= {pass_delay[1:0], stream_pass_start};
     end
   end

@@ -51,7 +51,7 @@ module ncm_snapshot (
     if (reset) begin
       read_valid <= 1'b0;
       read <= 1'b0;
-    end else begin
+    end else if (stream_valid || read_valid) begin
       read_valid <= stream_valid;
       read <= stream_valid & (stream_index[15:14] == 2'b00) & ~capturing;
     end
@@ -91,7 +91,7 @@ module ncm_snapshot (
     if (reset) begin
       select_valid <= 1'b0;
       select_read <= 1'b0;
-    end else begin
+    end else if (read_valid || select_valid) begin
       select_valid <= read_valid;
       select_read <= read;
     end
@@ -113,15 +113,29 @@ module ncm_snapshot (
   end
 
   // stream markers
+  // The markers are high only with stream_valid, so each stage loads only while its input or its
+  // own valid bit is set.
   always_ff @(posedge clk) begin
     if (reset) begin
       marker_read <= '0;
+    end else if (stream_valid || read_valid) begin
+      marker_read <= {stream_pass_start, stream_part_start, stream_window};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       marker_select <= '0;
+    end else if (read_valid || select_valid) begin
+      marker_select <= marker_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       marker_out <= '0;
       out_valid <= 1'b0;
-    end else begin
-      marker_read <= {stream_pass_start, stream_part_start, stream_window};
-      marker_select <= marker_read;
+    end else if (select_valid || out_valid) begin
       marker_out <= marker_select;
       out_valid <= select_valid;
     end
