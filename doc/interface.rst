@@ -186,4 +186,6 @@ The macro is one flat level, ``biwa_ncm``, with its pins on the edges that
 face its neighbours: DFE on the west, the measurement controller on the east,
 the ring on the north, clock, resets and scan on the south. The scan ports are
 for the test controller; in mission mode ``scan_en`` and ``scan_mode`` must be
-tied low.
+tied low. The RTL ties ``scan_out`` low, while in the layout each bit is the
+last flop of its chain, so in mission mode ``scan_out`` follows that flop and
+carries no meaning.

@@ -406,8 +406,6 @@ module tb_biwa_ncm;
       watch_commands();
       watch_reports();
     end
-    if (core_armed && scan_out !== 8'h00)
-      fail($sformatf("scan_out %h in mission mode", scan_out));
   endtask
 
   // Report port back-pressure
