@@ -233,9 +233,11 @@ module ncm_energy #(
   end
 
   // PSS energy read a stage ahead of its sum
+  // Lane numbers stop at LANES - 1, but the index is wider when LANES is no power of two. The guard
+  // keeps every read inside the store, so no unknown value can reach stored_2.
   always_ff @(posedge clk) begin
     if (valid_1 && sss_1) begin
-      stored_2 <= store[lane_1];
+      stored_2 <= store[lane_1 < LANE_BITS'(LANES) ? lane_1 : '0];
     end
   end
 
