@@ -37,7 +37,7 @@ PLACED_DEF = $(PLACED_DIR)/$(DESIGN_NAME).def
 EQUIV_DIR = $(FLOW_BUILD)/equivalence
 EARLY_DIR = $(FLOW_BUILD)/early
 
-FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk tools/flow.mk flow/stages.mk
+FLOW_SCRIPTS = $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk tools/flow.mk flow/stages.mk
 comma := ,
 empty :=
 space := $(empty) $(empty)
