@@ -28,3 +28,12 @@ SIGNOFF_EARLY = $(SIGNOFF_TOOL) run -j $(NUM_CORES)
 
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# ---------------------------------------------------------------------------------------------------
+# Clock tree, routing and GDS (flow/stages_route.mk)
+
+# Layout from the clock tree on, with the settings of flow/config_route.mk
+ROUTE_LAYOUT_MAKE = $(LAYOUT_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/config_route.mk
+
+# Pictures are drawn by OpenROAD from the DEF, because the layout tool draws none.
+IMAGE_SCRIPT = QT_QPA_PLATFORM=offscreen $(call tool_path,openroad) -exit -no_init -no_splash -threads $(NUM_CORES)

@@ -32,10 +32,10 @@ if [ -z "$activity" ]; then
 fi
 
 # Activity window
-# The run is cut at the window's end, so the time limit is its normal end and Poppy's exit code is
-# not used. A bench that prints the window's end just before it finishes may also end by $finish, a
-# little before the limit. The status file says how and when the run ended, and the caller checks
-# the window's length.
+# Times are in ps, the testbench's precision. The run is cut at the window's end, so the time limit
+# is its normal end and Poppy's exit code is not used. A bench that prints the window's end just
+# before it finishes may also end by $finish, a little before the limit. The status file says how
+# and when the run ended, and the caller checks the window's length.
 status=${log%.log}.status
 rm -f "$activity" "$status"
 poppy sim "${options[@]}" --activity "$activity" --activity-scope "$scope" --activity-from "$from_ps" \
