@@ -45,8 +45,8 @@ wrappers      ``ncm_sram_*``,     every SRAM, clock gate and synchronizer instan
 ============  ==================  ===================================================================
 
 The top module is ``biwa_ncm`` with one parameter, ``LANES`` (N, the lanes per
-group). N may be 24 to 40; the value used for the hard macro is recorded in
-the README and in ``runs/``.
+group). N may be 24 to 40. The hard macro uses N = 40: no value in that range
+met the partial-load power limit in the trial estimates, and 40 came nearest.
 
 Snapshot
 --------
@@ -232,10 +232,12 @@ bits, two's complement, and never overflow.
 Energies
 ~~~~~~~~
 
-A squared accumulator is at most 65,536^2 = 2^32, so one part's energy
-A_I^2 + A_Q^2 is at most 2^33 (34 bits unsigned), and the sum of PSS and SSS
-energies at most 2^34, held in 35 bits unsigned. The PSS energy store holds
-34 bits a hypothesis.
+A lane product y * conj(r) has a magnitude of at most 128 * sqrt(2) * sqrt(2)
+= 256, so a part's squared magnitude A_I^2 + A_Q^2 is at most (256 * 256)^2
+= 2^32 and the sum of PSS and SSS energies at most 2^33. The PSS energy store
+holds 34 bits a hypothesis and the summed energy is carried in 35 bits, one
+bit more than the bound needs, so the filter's clamp at 2^35 - 1 below never
+acts.
 
 Beam context
 ~~~~~~~~~~~~

@@ -1,0 +1,30 @@
+Runs
+====
+
+All runs at the SS corner (0.63 V, 100 C) at 941 ps with 5% OCV and 30 ps
+of setup uncertainty, four threads. WNS and TNS are setup slack after
+detailed placement with placement parasitics; hold is with ideal clocks.
+Area is standard-cell area from synthesis. Overflow and DRC need routing,
+which these runs did not reach.
+
+=====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
+Run    What it decided                     N      Stage        WNS (ps)   TNS (ps)     Hold      Overflow  DRC          Area
+=====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
+r01    first synthesis, cell count         32     synthesis    .          .            .         .         .            10,432
+r02    functional SDC, scan_mode held      32     placement    -21.6      -345         +24       .         .            10,404
+r03    synthesis margin on late delays     32     placement    -3.7       -6.2         +11.7     0 [1]_    .            10,432
+r05    partial-load power against N        24-40  placement    .          .            .         .         .            .
+r05    N = 40 as first placed              40     placement    -50.3      -266.7       +11.8     .         .            12,194
+r06    derotator split, head copies        40     placement    -15.5      -122.3       +11.5     .         .            12,459
+r08    clock tree, routing, hold margin    40     routed       +25.5      0            +3.9 FF   6 [2]_    0 markers    15,781
+=====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
+
+.. [1] A trial global route outside the flow, with three extra iterations.
+.. [2] Tracks over after global routing, all at one gcell; detailed routing
+   cleared them. r08's area is after repair and hold buffering.
+
+The r08 row is after extraction, at SS for setup and FF for hold.
+
+Records: ``r01_first_synthesis.rst``, ``r03_placement_n32.rst`` (with r02),
+``r05_sizing_power.rst``, ``r06_n40_fixes.rst``, ``r07_power_n40.rst``,
+``r08_route_n40.rst``.

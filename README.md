@@ -1,0 +1,106 @@
+# Biwa-NCM
+
+Biwa-NCM is the neighbor-cell SSB timing and RSRP tracker of a 5G handset
+modem. It keeps up to 32 neighbor cells with four SSB beams each in sync
+during connected mode: the DFE writes a 16,384-sample snapshot in each
+measurement gap, four derotator groups of N correlator lanes search timing
+and frequency hypotheses around each beam's estimate, and a tracking unit
+updates the beam's timing, frequency and layer-3 filtered RSRP and sends a
+64-bit report. It is one flat hard macro in ASAP7 at 1.0625 GHz (941 ps at
+SS, 0.63 V, 100 C) with seven SRAMs.
+
+<img src="runs/pictures/r08_routed_n40.png" width="420" alt="routed layout at N = 40 (run r08)">
+
+The specification is in [doc/specification.rst](doc/specification.rst), the
+ports, registers, commands and reports in
+[doc/interface.rst](doc/interface.rst), and the review of the plan in
+[doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+The design is **not signed off**. It exists at full size (N = 40 lanes per
+group, 77,906 synthesized cells), passes its own testbench and mutant bars,
+is placed on the designed floorplan and proved equal to the RTL after
+placement, and a first pass has taken it through clock tree and routing to a
+merged GDS. No whole `signoff run` has been made yet.
+
+Closed: specification, interface and review table; reference model and
+twelve-run bench on the full-size RTL; mutants in CI; N set from the trial
+synthesis and power estimates (runs/r01, r05); placed WNS at SS within the
+-47 ps bound; routed timing, electrical, clock, placement and routing sign-off
+groups passing on the r08 layout.
+
+Open (see `signoff/pending` and the run records):
+
+- partial-load power is 40.1% of full load (limit 40%), an estimate on the
+  placed netlist (runs/r07);
+- about 15,800 hold buffers after routing, most for scan shift paths and the
+  SRAM write data (runs/r08);
+- not run yet: a whole sign-off run (power, IR drop, DRC, LVS, crossings,
+  gate-level simulation, equivalence of the routed netlist), the scan shift
+  simulation, the four-state simulation, coverage at the sign-off bar, RTL
+  freeze.
+
+Figures below come from commit b12cb21 (the N = 40 RTL) unless a row says
+otherwise; commit c402fc6 after it guards an energy store read and changes no
+function.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | placed WNS -15.5 ps; routed and extracted +25.5 ps; sign-off setup slack +31.2 ps | r06, r08 |
+| hold, 8 ps uncertainty, SS and FF | met | sign-off hold slack +4.0 ps (FF, func and shift) | r08 |
+| pass cycles (one pass, N x 4 window) | at most 600 | 590 | bench, workload run |
+| size | about 50,000 cells, N from 24 to 40 | 77,906 synthesized at N = 40 (53,007 at N = 24) | r01, r06 |
+| utilization, cells and macros over the core | 56% at the start | 56.0% planned, 60.1% routed | r06, r08 |
+| outline | rectangle 1.4:1 | core 268.4 x 191.7 um (1.40:1) | r06 |
+| idle power | at most 15% of full load | 8.9% at TT (estimate) | r07 |
+| partial-load power | at most 40% of full load | 40.1% at TT (estimate), open | r07 |
+| flops behind clock gates | at least 90% | 98.9% of 18,709 | r06 placed netlist |
+| SLVT share | at most 28% of cells | 7.6% | r06 placed netlist |
+| signal layers | M2 to M7 | routed on M2 to M7, 0 router markers | r08 |
+| static IR drop | 3% per rail | 2.17% VDD, 2.79% VSS (the flow's own report, not sign-off) | r08 |
+| scan | eight chains, ring registers alone in chain 7 | chains 0 to 6 of 2,665 to 2,666 flops, chain 7 of 49 | r06 |
+| DRC, LVS | kit deck clean | not run | . |
+
+## Building and testing
+
+The test command, which CI runs (`.ci/run`), is
+
+    make test
+
+It runs the bench and mutants on the RTL, synthesis, floorplan and placement,
+the equivalence check of the placed netlist against the RTL, early sign-off on
+the placed DEF, and the floorplan and scan check with its self-test. Single
+stages: `make bench`, `make mutants`, `make synth floorplan place`,
+`make equivalence`, `make early`, `make check-floorplan`, `make power`.
+`make sincos` regenerates the derotator's tables. Outputs go to `build/`,
+which may be a link to a cache folder and is never committed.
+
+The project needs these installed tools:
+
+- `signoff`, the machine's sign-off command, configured in
+  [signoff/biwa_ncm.toml](signoff/biwa_ncm.toml) with the locked limits in
+  `signoff/biwa_ncm.limits.toml`. Only its verdict SIGNOFF PASS signs the
+  design off.
+- The team's synthesis, place-and-route, simulation and equivalence tools,
+  with OpenROAD-flow-scripts for the layout stages; [tools/](tools/README.rst)
+  lists them, their versions and which one runs each step.
+- Verilator (the sign-off command runs the bench in it), OpenROAD for layout
+  pictures, Python 3.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; `ncm_pkg.sv` holds N |
+| `models/` | the project's own models of the three SRAM macros |
+| `model/`, `tb/` | the bit-exact reference model and the self-checking testbench |
+| `constraints/` | one SDC for each mode, `func` and `shift` |
+| `flow/` | floorplan, pins, power grid, scan, placement and later stages |
+| `scripts/` | table generator, floorplan check, power estimate |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `doc/` | specification, interface and design review |
+| `tools/` | everything that names the team's tools |
