@@ -1415,7 +1415,7 @@ module tb_biwa_ncm;
   task automatic test_commands();
     bit [31:0] seeds [$];
     bit [31:0] words [$];
-    int slots [$] = '{0, 1, 2, 7};
+    int slots [$] = '{0, 1, 2, 7, 9, 22};
     longint end_edge;
 
     make_noise(12, 15);
