@@ -462,6 +462,11 @@ lane still passes them on. Each lane enable is a register output one lane
 away, one cycle ahead of its lane, so no long enable net fans out from the
 scheduler across the array.
 
+The derotated sample is held in one copy of the head register per eight
+lanes, all at the same stage. Each copy loads only ahead of a cycle in which a
+lane of its segment accumulates, so the broadcast wires of an idle segment
+hold still.
+
 Every hand-placed clock gate is open while its domain is in reset, so that
 registers behind it see a synchronous reset. Operand isolation holds the
 sample inputs of a masked lane and of an idle derotator at zero, so the

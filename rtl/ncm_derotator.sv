@@ -2,8 +2,9 @@
 // complex multiply by exp(-j theta), rounded half up and saturated to 8 bits.
 // Five register stages lead from the input sample to the output register,
 // which is the group head register that drives the lane band in COPIES
-// copies. Each stage loads only while it or its input holds a live sample, so
-// an idle derotator flushes to zero and then stops.
+// copies. Each inner stage loads only while it or its input holds a live
+// sample, so an idle derotator flushes to zero and then stops. Each output
+// copy loads only when its segment of lanes will accumulate in the next cycle.
 module ncm_derotator #(
   parameter int COPIES = 1
 ) (
@@ -13,6 +14,7 @@ module ncm_derotator #(
   input  logic               live,            // the sample taken one cycle ago belongs to lanes in use
   input  logic               part_start,      // stream cycle 0 of a part
   input  logic               load_frequency,  // pass start
+  input  logic [COPIES-1:0]  copy_load,       // a lane of the copy's segment accumulates next cycle
   input  logic        [23:0] frequency,
   input  logic signed [7:0]  in_i,
   input  logic signed [7:0]  in_q,
@@ -24,7 +26,6 @@ module ncm_derotator #(
   logic               live_table;
   logic               live_partial;
   logic               live_sum;
-  logic               live_out;
 
   logic        [23:0] frequency_held;
   logic        [23:0] phase;
@@ -69,13 +70,11 @@ module ncm_derotator #(
       live_table <= 1'b0;
       live_partial <= 1'b0;
       live_sum <= 1'b0;
-      live_out <= 1'b0;
     end else begin
       taken <= take;
       live_table <= live;
       live_partial <= live_table;
       live_sum <= live_partial;
-      live_out <= live_sum;
     end
   end
 
@@ -153,11 +152,12 @@ module ncm_derotator #(
   assign saturated_q = saturate(rotated_q[17:9]);
 
   // head register copies
-  // Every copy loads the same value and drives its own segment of the band,
-  // so synthesis must keep them apart (they are kept by name).
+  // Each copy drives its own segment of the band, so synthesis must keep them
+  // apart (they are kept by name). A copy whose lanes are all idle holds its
+  // last sample rather than zero, which the lanes' operand isolation hides.
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
     always_ff @(posedge clk) begin
-      if (live_sum || live_out) begin
+      if (copy_load[copy]) begin
         out_i[copy] <= saturated_i;
         out_q[copy] <= saturated_q;
       end

@@ -32,8 +32,8 @@ module ncm_group #(
   localparam int DRAIN = LANES + 4;
   localparam int DRAIN_BITS = $clog2(DRAIN + 1);
 
-  // Every copy of the head register loads the same value, so no lane changes
-  // its offset.
+  // Every copy of the head register sits at the same stage, so no lane
+  // changes its offset.
   localparam int SEGMENT = 8;
   localparam int COPIES = (LANES + SEGMENT - 1) / SEGMENT;
 
@@ -69,6 +69,8 @@ module ncm_group #(
   logic                     band_enable;
   logic                     band_clk;
 
+  logic [LANES-1:0]         enable_next;
+  logic [COPIES-1:0]        segment_busy;
   logic signed [7:0]        sample_i [COPIES];
   logic signed [7:0]        sample_q [COPIES];
 
@@ -119,6 +121,7 @@ module ncm_group #(
     .live           (live_1),
     .part_start     (in_part_start),
     .load_frequency (in_valid && in_pass_start),
+    .copy_load      (segment_busy),
     .frequency      (in_frequency),
     .in_i           (in_i),
     .in_q           (in_q),
@@ -232,9 +235,20 @@ module ncm_group #(
       .first        (chain_first[k+1]),
       .last         (chain_last[k+1]),
       .done         (done[k]),
+      .enable_next  (enable_next[k]),
       .sum_i        (sum_i[k]),
       .sum_q        (sum_q[k])
     );
+  end
+
+  // segment loads
+  // A head copy loads only for a cycle in which a lane of its segment
+  // accumulates, so idle segments see no toggles on their broadcast wires.
+  always_comb begin
+    segment_busy = '0;
+    for (int k = 0; k < LANES; k++) begin
+      segment_busy[k / SEGMENT] = segment_busy[k / SEGMENT] || enable_next[k];
+    end
   end
 
   // result bus

@@ -20,6 +20,7 @@ module ncm_lane (
   output logic               first,
   output logic               last,
   output logic               done,
+  output logic               enable_next,
   output logic signed [17:0] sum_i,
   output logic signed [17:0] sum_q
 );
@@ -58,12 +59,14 @@ module ncm_lane (
   // The mask bit is taken with the window's first marker and kept to its last
   // cycle. A window left over from a shorter pass therefore never picks up
   // the mask of the next, wider pass.
+  assign enable_next = first_in ? mask : enable && !last;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       enable <= 1'b0;
       done <= 1'b0;
     end else begin
-      enable <= first_in ? mask : enable && !last;
+      enable <= enable_next;
       done <= enable && last;
     end
   end
