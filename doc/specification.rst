@@ -24,25 +24,48 @@ Devices", sections I and II.A).
 Units
 -----
 
-============  ==================  ===================================================================
-Unit          Module              Job
-============  ==================  ===================================================================
-capture       ``ncm_capture``     assembles 16 samples into a 256-bit word and writes it to its bank
-snapshot      ``ncm_snapshot``    four snapshot SRAMs, the capture write port, the sample read stream
-scheduler     ``ncm_scheduler``   commands, cell list, seeding, run control, beam walk, pass descriptors
-replica feed  ``ncm_replica``     two replica SRAMs, replica writes, the replica bit stream
-derotator     ``ncm_derotator``   24-bit NCO, 10-bit cosine and sine, complex multiply, rounding
-lane          ``ncm_lane``        one timing hypothesis: PSS and SSS accumulation
-group         ``ncm_group``       one derotator, N lanes, the lane chains, the group result bus
-energy        ``ncm_energy``      PSS and SSS energies, the PSS energy store, peak search per beam
-tracking      ``ncm_tracking``    timing and frequency loops, RSRP filter, context SRAM, report slots
-ring node     ``ncm_ring``        the 8-bit configuration ring node on ``ring_clk``
-configuration ``ncm_config``      core-side configuration registers and the ring crossing's core side
-wrappers      ``ncm_sram_*``,     every SRAM, clock gate and synchronizer instance
-              ``ncm_clock_gate``,
-              ``ncm_sync``,
-              ``ncm_reset_sync``
-============  ==================  ===================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - capture
+     - ``ncm_capture``
+     - assembles 16 samples into a 256-bit word and writes it to its bank
+   * - snapshot
+     - ``ncm_snapshot``
+     - four snapshot SRAMs, the capture write port, the sample read stream
+   * - scheduler
+     - ``ncm_scheduler``
+     - commands, cell list, seeding, run control, beam walk, pass descriptors
+   * - replica feed
+     - ``ncm_replica``
+     - two replica SRAMs, replica writes, the replica bit stream
+   * - derotator
+     - ``ncm_derotator``
+     - 24-bit NCO, 10-bit cosine and sine, complex multiply, rounding
+   * - lane
+     - ``ncm_lane``
+     - one timing hypothesis: PSS and SSS accumulation
+   * - group
+     - ``ncm_group``
+     - one derotator, N lanes, the lane chains, the group result bus
+   * - energy
+     - ``ncm_energy``
+     - PSS and SSS energies, the PSS energy store, peak search per beam
+   * - tracking
+     - ``ncm_tracking``
+     - timing and frequency loops, RSRP filter, context SRAM, report slots
+   * - ring node
+     - ``ncm_ring``
+     - the 8-bit configuration ring node on ``ring_clk``
+   * - configuration
+     - ``ncm_config``
+     - core-side configuration registers and the ring crossing's core side
+   * - wrappers
+     - ``ncm_sram_*``, ``ncm_clock_gate``, ``ncm_sync``, ``ncm_reset_sync``
+     - every SRAM, clock gate and synchronizer instance
 
 The top module is ``biwa_ncm`` with one parameter, ``LANES`` (N, the lanes per
 group). N may be 24 to 40. The hard macro uses N = 40: no value in that range

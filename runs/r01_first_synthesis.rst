@@ -1,5 +1,5 @@
 r01: first synthesis at N = 32
-=============================
+==============================
 
 The whole RTL was synthesized at N = 32 lanes per group on the SS libraries
 (LVT first, then SLVT, then the SRAMs), with clock gates inferred for the

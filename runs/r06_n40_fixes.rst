@@ -5,14 +5,24 @@ With N raised to 40 (r05), the first placement missed the milestone's
 placed-timing bound: detailed-placement WNS -50.3 ps and TNS -266.7 ps at SS.
 The failing paths were:
 
-==========================================================  ============  =========
-Path                                                        worst slack   endpoints
-==========================================================  ============  =========
-derotator ``table_cosine`` to ``product_ic`` (8x10 multiply)  -50.3 ps     1
-derotator ``out_q`` to lane ``sum_q`` (broadcast and add)   -16.5 ps      9
-derotator ``out_i`` to lane ``sum_q``                       -13.6 ps      17
-lane ``enable`` to lane ``sum_q``                           -10.5 ps      9
-==========================================================  ============  =========
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Worst slack
+     - Endpoints
+   * - derotator ``table_cosine`` to ``product_ic`` (8x10 multiply)
+     - -50.3 ps
+     - 1
+   * - derotator ``out_q`` to lane ``sum_q`` (broadcast and add)
+     - -16.5 ps
+     - 9
+   * - derotator ``out_i`` to lane ``sum_q``
+     - -13.6 ps
+     - 17
+   * - lane ``enable`` to lane ``sum_q``
+     - -10.5 ps
+     - 9
 
 Fixes in the RTL:
 

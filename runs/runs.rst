@@ -17,6 +17,7 @@ r05    partial-load power against N        24-40  placement    .          .     
 r05    N = 40 as first placed              40     placement    -50.3      -266.7       +11.8     .         .            12,194
 r06    derotator split, head copies        40     placement    -15.5      -122.3       +11.5     .         .            12,459
 r08    clock tree, routing, hold margin    40     routed       +25.5      0            +3.9 FF   6 [2]_    0 markers    15,781
+r09    head copies load by segment         40     placement    -8.2       -8.2         +11.4     .         .            12,570
 =====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
 
 .. [1] A trial global route outside the flow, with three extra iterations.
@@ -27,4 +28,4 @@ The r08 row is after extraction, at SS for setup and FF for hold.
 
 Records: ``r01_first_synthesis.rst``, ``r03_placement_n32.rst`` (with r02),
 ``r05_sizing_power.rst``, ``r06_n40_fixes.rst``, ``r07_power_n40.rst``,
-``r08_route_n40.rst``.
+``r08_route_n40.rst``, ``r09_segment_loads.rst``.

@@ -19,7 +19,7 @@ ports, registers, commands and reports in
 ## Status
 
 The design is **not signed off**. It exists at full size (N = 40 lanes per
-group, 77,906 synthesized cells), passes its own testbench and mutant bars,
+group, 79,361 synthesized cells), passes its own testbench and mutant bars,
 is placed on the designed floorplan and proved equal to the RTL after
 placement, and a first pass has taken it through clock tree and routing to a
 merged GDS. No whole `signoff run` has been made yet.
@@ -32,8 +32,9 @@ groups passing on the r08 layout.
 
 Open (see `signoff/pending` and the run records):
 
-- partial-load power is 40.1% of full load (limit 40%), an estimate on the
-  placed netlist (runs/r07);
+- partial-load power meets its limit by only 0.2 points (39.8% of full
+  load, an estimate on the placed netlist, runs/r09); it must be measured
+  again on the routed design;
 - about 15,800 hold buffers after routing, most for scan shift paths and the
   SRAM write data (runs/r08);
 - not run yet: a whole sign-off run (power, IR drop, DRC, LVS, crossings,
@@ -41,22 +42,23 @@ Open (see `signoff/pending` and the run records):
   simulation, the four-state simulation, coverage at the sign-off bar, RTL
   freeze.
 
-Figures below come from commit b12cb21 (the N = 40 RTL) unless a row says
-otherwise; commit c402fc6 after it guards an energy store read and changes no
-function.
+Figures below come from commit 77ad09b unless a row names a run on an
+earlier commit: r06 and r08 ran on the RTL of b12cb21, before the segment
+loads of 77ad09b (timing and power only) and the energy store guard of
+c402fc6 (no change of function).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | placed WNS -15.5 ps; routed and extracted +25.5 ps; sign-off setup slack +31.2 ps | r06, r08 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | placed WNS -8.2 ps; routed and extracted +25.5 ps, sign-off setup slack +31.2 ps (b12cb21) | r09, r08 |
 | hold, 8 ps uncertainty, SS and FF | met | sign-off hold slack +4.0 ps (FF, func and shift) | r08 |
 | pass cycles (one pass, N x 4 window) | at most 600 | 590 | bench, workload run |
-| size | about 50,000 cells, N from 24 to 40 | 77,906 synthesized at N = 40 (53,007 at N = 24) | r01, r06 |
+| size | about 50,000 cells, N from 24 to 40 | 79,361 synthesized at N = 40 (53,007 at N = 24) | r01, r09 |
 | utilization, cells and macros over the core | 56% at the start | 56.0% planned, 60.1% routed | r06, r08 |
 | outline | rectangle 1.4:1 | core 268.4 x 191.7 um (1.40:1) | r06 |
-| idle power | at most 15% of full load | 8.9% at TT (estimate) | r07 |
-| partial-load power | at most 40% of full load | 40.1% at TT (estimate), open | r07 |
+| idle power | at most 15% of full load | 10.2% at TT (estimate) | r09 |
+| partial-load power | at most 40% of full load | 39.8% at TT (estimate) | r09 |
 | flops behind clock gates | at least 90% | 98.9% of 18,709 | r06 placed netlist |
 | SLVT share | at most 28% of cells | 7.6% | r06 placed netlist |
 | signal layers | M2 to M7 | routed on M2 to M7, 0 router markers | r08 |
