@@ -9,7 +9,7 @@ updates the beam's timing, frequency and layer-3 filtered RSRP and sends a
 64-bit report. It is one flat hard macro in ASAP7 at 1.0625 GHz (941 ps at
 SS, 0.63 V, 100 C) with seven SRAMs.
 
-<img src="runs/pictures/r08_routed_n40.png" width="420" alt="routed layout at N = 40 (run r08)">
+<img src="runs/pictures/r10_routed_n40.png" width="420" alt="routed layout at N = 40 (run r10)">
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers, commands and reports in
@@ -35,8 +35,9 @@ Open (see `signoff/pending` and the run records):
 - partial-load power meets its limit by only 0.2 points (39.8% of full
   load, an estimate on the placed netlist, runs/r09); it must be measured
   again on the routed design;
-- about 15,800 hold buffers after routing, most for scan shift paths and the
-  SRAM write data (runs/r08);
+- fast-corner hold misses by 0.7 ps at two endpoints after routing, and
+  about 16,000 hold buffers are needed, most for scan shift paths and the
+  SRAM write data (runs/r08, r10);
 - not run yet: a whole sign-off run (power, IR drop, DRC, LVS, crossings,
   gate-level simulation, equivalence of the routed netlist), the scan shift
   simulation, the four-state simulation, coverage at the sign-off bar, RTL
@@ -51,17 +52,17 @@ c402fc6 (no change of function).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | placed WNS -8.2 ps; routed and extracted +25.5 ps, sign-off setup slack +31.2 ps (b12cb21) | r09, r08 |
-| hold, 8 ps uncertainty, SS and FF | met | sign-off hold slack +4.0 ps (FF, func and shift) | r08 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | placed WNS -8.2 ps; routed and extracted +70.1 ps (the flow's report); sign-off setup slack +31.2 ps on the r08 layout | r09, r10, r08 |
+| hold, 8 ps uncertainty, SS and FF | met | -0.7 ps at FF, two endpoints (the flow's report, r10); sign-off hold slack +4.0 ps on the r08 layout | r10, r08 |
 | pass cycles (one pass, N x 4 window) | at most 600 | 590 | bench, workload run |
 | size | about 50,000 cells, N from 24 to 40 | 79,361 synthesized at N = 40 (53,007 at N = 24) | r01, r09 |
-| utilization, cells and macros over the core | 56% at the start | 56.0% planned, 60.1% routed | r06, r08 |
+| utilization, cells and macros over the core | 56% at the start | 56.0% planned, 60.3% routed | r09, r10 |
 | outline | rectangle 1.4:1 | core 268.4 x 191.7 um (1.40:1) | r06 |
 | idle power | at most 15% of full load | 10.2% at TT (estimate) | r09 |
 | partial-load power | at most 40% of full load | 39.8% at TT (estimate) | r09 |
 | flops behind clock gates | at least 90% | 98.9% of 18,709 | r06 placed netlist |
 | SLVT share | at most 28% of cells | 7.6% | r06 placed netlist |
-| signal layers | M2 to M7 | routed on M2 to M7, 0 router markers | r08 |
+| signal layers | M2 to M7 | routed on M2 to M7, 0 router markers | r10 |
 | static IR drop | 3% per rail | 2.17% VDD, 2.79% VSS (the flow's own report, not sign-off) | r08 |
 | scan | eight chains, ring registers alone in chain 7 | chains 0 to 6 of 2,665 to 2,666 flops, chain 7 of 49 | r06 |
 | DRC, LVS | kit deck clean | not run | . |
