@@ -30,7 +30,7 @@ synthesis and power estimates (runs/r01, r05); placed WNS at SS within the
 -47 ps bound; routed timing, electrical, clock, placement and routing sign-off
 groups passing on the r08 layout.
 
-Open (see `signoff/pending` and the run records):
+Open (see the run records and doc/verification.rst):
 
 - partial-load power meets its limit by only 0.2 points (39.8% of full
   load, an estimate on the placed netlist, runs/r09); it must be measured
