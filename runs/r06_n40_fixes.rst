@@ -1,8 +1,8 @@
 r06: N = 40, derotator split and head register copies
 =====================================================
 
-With N raised to 40 (r05), the first placement missed the milestone's
-placed-timing bound: detailed-placement WNS -50.3 ps and TNS -266.7 ps at SS.
+With N raised to 40 (r05), the first placement missed the placed-timing
+bound of -47 ps: detailed-placement WNS -50.3 ps and TNS -266.7 ps at SS.
 The failing paths were:
 
 .. list-table::
