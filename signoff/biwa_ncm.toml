@@ -39,3 +39,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into eight chains after a first global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.capturing", "u_capture.complete", "u_scheduler.run_active", "u_config.ring_acknowledge", "u_ring.request"]
+reason = "STATUS bits into the ring domain and the four-phase request and acknowledge, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.hold[1]"]
+reason = "the core-in-reset STATUS bit, synchronized into the ring domain on its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.release_chain"]
+reason = "core reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_reset.release_chain"]
+reason = "ring reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_data", "u_ring.request_address"]
+reason = "held stable by the ring side from before its request rises until the acknowledge falls; the core takes them on the synchronized request's rising edge"
