@@ -19,6 +19,7 @@ r06    derotator split, head copies        40     placement    -15.5      -122.3
 r08    clock tree, routing, hold margin    40     routed       +25.5      0            +3.9 FF   6 [2]_    0 markers    15,781
 r09    head copies load by segment         40     placement    -8.2       -8.2         +11.4     .         .            12,570
 r10    back end on the current RTL         40     routed       +70.1      0            -0.7 FF   2 [2]_    0 markers    15,866
+r11    first whole sign-off run (partial)  40     sign-off     pass       pass         pass      .         .            .
 =====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
 
 .. [1] A trial global route outside the flow, with three extra iterations.
@@ -29,4 +30,4 @@ The r08 and r10 rows are after extraction, at SS for setup and FF for hold.
 
 Records: ``r01_first_synthesis.rst``, ``r03_placement_n32.rst`` (with r02),
 ``r05_sizing_power.rst``, ``r06_n40_fixes.rst``, ``r07_power_n40.rst``,
-``r08_route_n40.rst``, ``r09_segment_loads.rst``, ``r10_route_final_rtl.rst``.
+``r08_route_n40.rst``, ``r09_segment_loads.rst``, ``r10_route_final_rtl.rst``, ``r11_first_signoff_run.rst``.

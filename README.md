@@ -22,7 +22,11 @@ The design is **not signed off**. It exists at full size (N = 40 lanes per
 group, 79,361 synthesized cells), passes its own testbench and mutant bars,
 is placed on the designed floorplan and proved equal to the RTL after
 placement, and a first pass has taken it through clock tree and routing to a
-merged GDS. No whole `signoff run` has been made yet.
+merged GDS. A first whole `signoff run` on that layout (runs/r11) passed every
+check that finished (slack in both modes at three corners, LVS, equivalence
+with the RTL, coverage, routing, clocks and the constraint checks); its
+gate-level simulation, power, IR drop, DRC and mutant checks had not finished
+when this was written, so it gave no verdict.
 
 Closed: specification, interface and review table; reference model and
 twelve-run bench on the full-size RTL; mutants in CI; N set from the trial
@@ -38,10 +42,9 @@ Open (see the run records and doc/verification.rst):
 - fast-corner hold misses by 0.7 ps at two endpoints after routing, and
   about 16,000 hold buffers are needed, most for scan shift paths and the
   SRAM write data (runs/r08, r10);
-- not run yet: a whole sign-off run (power, IR drop, DRC, LVS, crossings,
-  gate-level simulation, equivalence of the routed netlist), the scan shift
-  simulation, the four-state simulation, coverage at the sign-off bar, RTL
-  freeze.
+- without a verdict yet: sign-off's gate-level simulation, power, IR drop,
+  DRC and mutants on the routed layout; not run yet: the scan shift
+  simulation, the four-state simulation, coverage in CI, RTL freeze.
 
 Figures below come from commit 77ad09b unless a row names a run on an
 earlier commit: r06 and r08 ran on the RTL of b12cb21, before the segment
@@ -65,7 +68,7 @@ c402fc6 (no change of function).
 | signal layers | M2 to M7 | routed on M2 to M7, 0 router markers | r10 |
 | static IR drop | 3% per rail | 2.17% VDD, 2.79% VSS (the flow's own report, not sign-off) | r08 |
 | scan | eight chains, ring registers alone in chain 7 | chains 0 to 6 of 2,665 to 2,666 flops, chain 7 of 49 | r06 |
-| DRC, LVS | kit deck clean | not run | . |
+| DRC, LVS | kit deck clean | LVS passed; DRC without a verdict yet | r11 |
 
 ## Building and testing
 
