@@ -541,9 +541,14 @@ Floorplan
 The outline is a 1.4:1 rectangle, wider than tall, so that the data flow runs
 along its length from the DFE on the west to the controller on the east.
 Utilization is standard cells plus macros over the core area, 56% at the
-start. The macros take 4 x 2,793 + 2 x 1,556.1 + 702.2 = 14,986 um2. The core
-area is derived from the synthesized cell area at each run until RTL freeze,
-when it is fixed.
+start. The macros take 4 x 2,793 + 2 x 1,556.1 + 702.2 = 14,986 um2. The
+outline was fixed at RTL freeze from the synthesized netlist of that commit
+(run r10): 12,458 um2 of cells, 1,363 um2 more once the flops become scan
+flops, and the macros give 28,808 um2. At 56% that is a core of 51,442 um2.
+At 1.4:1 its height is 191.69 um, which is 710 rows of 0.27 um (191.70 um),
+and its width 268.38 um, which is 4,970 sites of 0.054 um. The die adds
+2.16 um on each side, 272.70 by 196.02 um. Clock tree, hold buffers and
+repair then bring the routed utilization to about 60%.
 
 ::
 

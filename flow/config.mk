@@ -35,9 +35,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DF
 # Keep every variable in every stage, so that the pins placed with the floorplan stay where they are.
 export KEEP_VARS = 1
 
-# Floorplan: outline from the netlist's area, pins, scan swap
+# Floorplan: outline, pins, scan swap
+# The core was fixed at RTL freeze from the synthesized area at 56% and 1.4:1 (specification, Floorplan).
 export UTILIZATION_TARGET = 0.56
 export ASPECT_RATIO = 1.4
+export CORE_WIDTH_UM = 268.380
+export CORE_HEIGHT_UM = 191.700
 export CORE_MARGIN_UM = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl

@@ -1,4 +1,4 @@
-# Outline from the synthesized netlist: cells after the scan swap plus macros, at the target utilization
+# Outline, and the synthesized netlist's utilization in it: cells after the scan swap plus macros
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,11 +35,17 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set utilization $::env(UTILIZATION_TARGET)
-set aspect $::env(ASPECT_RATIO)
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+# The outline was fixed at RTL freeze. Without CORE_WIDTH_UM it is derived from this netlist instead.
+if {[info exists ::env(CORE_WIDTH_UM)] && $::env(CORE_WIDTH_UM) ne ""} {
+  set core_width $::env(CORE_WIDTH_UM)
+  set core_height $::env(CORE_HEIGHT_UM)
+} else {
+  set utilization $::env(UTILIZATION_TARGET)
+  set aspect $::env(ASPECT_RATIO)
+  set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
+  set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+  set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+}
 
 set margin $::env(CORE_MARGIN_UM)
 set die_width [expr {$core_width + 2 * $margin}]
