@@ -112,8 +112,10 @@ def parse_section(design, section, body):
         elif section == "NETS":
             match = re.match(r"- (\S+)", statement)
             if match:
+                # Connections come before the first '+', and routed wires after it
+                connections = statement.split(" + ")[0]
                 design["nets"][plain(match.group(1))] = [
-                    (plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+                    (plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
         elif section == "BLOCKAGES" and "PLACEMENT" in statement:
             numbers = [int(value) for pair in re.findall(r"\( (-?\d+) (-?\d+) \)", statement) for value in pair]
             if len(numbers) == 4:
