@@ -11,16 +11,19 @@ read_sdc $::env(POWER_SDC)
 source $::env(POWER_RC_TCL)
 
 # Clock tree
-# A clock port that drives its sinks directly means the layout has no tree yet. The timer gives a net
-# driven by a port no switching power, so the estimate needs a tree. It is built from LVT buffers, as
-# the layout's will be, and is written only to the power run's folder.
+# A clock port that drives a register, a macro or a logic gate directly means the layout has no tree
+# yet. The timer gives a net driven by a port no switching power, so the estimate needs a tree. It is
+# built from LVT buffers, as the layout's will be, and is written only to the power run's folder.
 set block [ord::get_db_block]
 set untreed {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set net [[$block findBTerm [get_full_name $source]] getNet]
-    if {[llength [$net getITerms]] > 4} {
-      lappend untreed [get_full_name $source]
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend untreed [get_full_name $source]
+        break
+      }
     }
   }
 }
