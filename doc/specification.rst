@@ -456,6 +456,20 @@ A transfer offered at e_r + 4 is taken as usual. In ``shift`` mode
 ``scan_mode`` holds both synchronized resets inactive and the synchronizers'
 clears off.
 
+Power-up
+~~~~~~~~
+
+At power-up both resets are asserted together, and ``rst_n`` must stay low
+until after the ring domain's edge e_a + 2, that is for at least three
+``ring_clk`` rising edges after ``ring_rst_n`` falls (30 ns at 100 MHz), and
+for at least six ``clk`` cycles. Until the ring registers take their reset,
+the ring's crossing request is undefined. A core released earlier can see it
+high and take one stray write of undefined address and data into the
+configuration registers or the replica staging. In a four-state gate-level
+simulation that stray write leaves the replica staging unknown, and the first
+replica words written by the controller are lost. The testbench releases the
+core one ``clk`` cycle after that edge.
+
 A core reset alone clears the scheduler (cell list, run, a half-received SEED),
 the capture and the snapshot-complete flag, the report slots, the energy unit
 and the replica staging (byte position, word address and memory select). A

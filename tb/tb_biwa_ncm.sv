@@ -143,7 +143,7 @@ module tb_biwa_ncm;
     end
   endtask
 
-  function automatic string describe_report(bit [63:0] word);
+  function automatic string describe_report(logic [63:0] word);
     return $sformatf("beam %0d aborted %0d timing %h frequency %h exponent %0d mantissa %h", word[63:57], word[56],
                      word[55:40], word[39:24], word[23:20], word[19:0]);
   endfunction
@@ -701,10 +701,15 @@ module tb_biwa_ncm;
     ring_exit_edge = ring_edge + 1;
   endtask
 
+  // The ring's crossing request is undefined until the ring registers take their reset at edge e_a + 2,
+  // so the core is released only after that edge (specification, Power-up).
   task automatic power_up();
     fork
       begin
         repeat (6) @(negedge clk);
+        while (ring_edge < ring_entry_edge + 2)
+          @(negedge clk);
+        @(negedge clk);
         rst_n = 1'b1;
         core_exit_edge = core_edge + 1;
       end
