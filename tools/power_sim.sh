@@ -23,8 +23,8 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-# Flops start from a random state with a fixed seed, as in the sign-off's gate-level runs. Started
-# from X, the netlist fails the workload run (reports with zero energy) where the RTL passes.
+# Flops start from a random state with a fixed seed, as in the sign-off's gate-level runs. From X the
+# workload run passes too, now that the bench releases the core after the ring domain's reset.
 options=(-f "$files" --top "$top" -nospecify --threads "${POWER_THREADS:-4}" --seed 1 -initreg random:1)
 
 if [ -z "$activity" ]; then
