@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 CONFIG := signoff/biwa_ncm.toml
 
-.PHONY: help bench mutants test test-stages sincos
+.PHONY: help bench mutants coverage function test test-stages sincos signoff scan-shift-placed scan-shift-placed-selftest xcheck-placed
 
 help:
 	@echo "make bench      testbench on the RTL (sign-off groups lock, design, bench)"
@@ -11,6 +11,10 @@ help:
 	@echo "make synth floorplan place equivalence early check-floorplan   flow stages"
 	@echo "make cts global-route route final   clock tree, routing, GDS"
 	@echo "make power      standard-cell power of the three workloads on the placed design"
+	@echo "make coverage   bench coverage of the RTL"
+	@echo "make views      hand-off views of the final layout: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make check-figures scan-shift xcheck power-ratios   the project's own checks of the final layout"
+	@echo "make signoff    the level from synthesis to GDS, the sign-off run and the project's own checks"
 	@echo "make test       what CI runs"
 
 # Generated sine and cosine tables
@@ -24,15 +28,87 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
+# Line and branch coverage of the bench on the RTL
+coverage:
+	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/coverage
+
+# Bench, coverage and mutants in one run, as CI runs them from RTL freeze on
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
 include tools/flow.mk
 include flow/stages.mk
 include flow/stages_route.mk
+include flow/stages_views.mk
 include tools/power.mk
+include tools/scan.mk
+include tools/xcheck.mk
 
 # What CI runs, in order
-TEST_STAGES = mutants synth floorplan place equivalence early check-floorplan check-floorplan-selftest
+TEST_STAGES = function synth floorplan place equivalence early check-floorplan check-floorplan-selftest \
+  scan-shift-placed scan-shift-placed-selftest xcheck-placed check-figures-selftest
 
 test: $(TEST_STAGES)
 
+# Scan shift through the chains of the placed netlist, and the check's self-test on it
+scan-shift-placed: $(PLACED_DEF)
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(PLACED_DIR)/$(DESIGN_NAME).v SCAN_BUILD=$(FLOW_BUILD)/scan
+
+# The four-state reset check on the RTL and the placed netlist, and its self-test
+xcheck-placed: $(PLACED_DEF)
+	$(MAKE) --no-print-directory xcheck xcheck-selftest NETLIST=$(PLACED_DIR)/$(DESIGN_NAME).v \
+	  XCHECK_BUILD=$(FLOW_BUILD)/xcheck
+
+scan-shift-placed-selftest: $(PLACED_DEF)
+	$(MAKE) --no-print-directory scan-shift-selftest NETLIST=$(PLACED_DIR)/$(DESIGN_NAME).v \
+	  SCAN_SELFTEST_BUILD=$(FLOW_BUILD)/scan_selftest
+
 test-stages:
 	@echo $(TEST_STAGES)
+
+# Utilization, Vt mix and clock gating of the final layout (specification, Targets)
+FIGURES_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: check-figures check-figures-selftest
+check-figures:
+	python3 scripts/check_figures.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --final $(FINAL_DEF) \
+	  $(addprefix --lef ,$(FIGURES_LEFS))
+
+# The check must fail each target on a layout that breaks it
+check-figures-selftest:
+	@mkdir -p $(FLOW_BUILD)
+	@python3 scripts/check_figures.py --config flow/config.mk --floorplan tests/cases/figures_bad.def \
+	  --final tests/cases/figures_bad.def $(addprefix --lef ,$(FIGURES_LEFS)) > $(FLOW_BUILD)/check_figures_selftest.log 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/check_figures_selftest.log; \
+	for item in utilization slvt_share gated_flops; do \
+	  grep -q "^FAIL $$item: [0-9]" $(FLOW_BUILD)/check_figures_selftest.log || { echo "The figures check did not fail $$item on the bad layout"; exit 1; }; \
+	done; \
+	test $$status -eq 1 && echo "The figures check failed the bad layout on each target, as it must"
+
+# ---------------------------------------------------------------------------------------------------
+# Sign-off of the level: the layout to GDS, the whole sign-off run, then the project's own checks. A
+# failed check whose key stands in signoff/pending is open, and any other fails the target.
+SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS = check-figures scan-shift xcheck power-ratios
+
+signoff: final
+	@signoff run -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) $(CONFIG) --out $(SIGNOFF_OUT) | tee $(FLOW_BUILD)/signoff.log; \
+	status=$${PIPESTATUS[0]}; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  key=$$(echo $$check | tr - _); \
+	  if $(MAKE) --no-print-directory $$check > $(FLOW_BUILD)/$$check.log 2>&1; then \
+	    echo "PASS  $$key (own check, $(FLOW_BUILD)/$$check.log)"; \
+	  elif grep -q "^$$key " signoff/pending 2>/dev/null; then \
+	    echo "OPEN  $$key (own check, listed in signoff/pending)"; \
+	  else \
+	    echo "FAIL  $$key (own check, $(FLOW_BUILD)/$$check.log)"; failed=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 -a $$failed -eq 0
+
+# Power ratios of the three workloads on the final netlist, with the sign-off run's typical extraction
+power-ratios:
+	$(MAKE) --no-print-directory power DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
+	  POWER_BUILD=$(FLOW_BUILD)/power

@@ -3,10 +3,14 @@ include = "signoff/biwa_ncm.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's build folder; another is given by -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/biwa_ncm.v"
-def = "build/flow/final/biwa_ncm.def"
-gds = "build/flow/final/biwa_ncm.gds"
+synth = "$flow/synth/biwa_ncm.v"
+def = "$flow/final/biwa_ncm.def"
+gds = "$flow/final/biwa_ncm.gds"
 
 [[mode]]
 name = "func"
