@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 CONFIG := signoff/biwa_ncm.toml
 
-.PHONY: help bench mutants coverage function test test-stages sincos signoff scan-shift-placed scan-shift-placed-selftest xcheck-placed
+.PHONY: help bench mutants coverage function test test-stages sincos signoff power-ratios power-ratios-selftest scan-shift-placed scan-shift-placed-selftest xcheck-placed
 
 help:
 	@echo "make bench      testbench on the RTL (sign-off groups lock, design, bench)"
@@ -46,7 +46,7 @@ include tools/xcheck.mk
 
 # What CI runs, in order
 TEST_STAGES = function synth floorplan place equivalence early check-floorplan check-floorplan-selftest \
-  scan-shift-placed scan-shift-placed-selftest xcheck-placed check-figures-selftest
+  scan-shift-placed scan-shift-placed-selftest xcheck-placed check-figures-selftest power-ratios-selftest
 
 test: $(TEST_STAGES)
 
@@ -107,6 +107,15 @@ signoff: final
 	  fi; \
 	done; \
 	test $$status -eq 0 -a $$failed -eq 0
+
+# The power check's judgement must fail both ratios on figures that miss them
+power-ratios-selftest:
+	@mkdir -p $(FLOW_BUILD)
+	@python3 scripts/power/run_power.py --judge tests/cases/power_bad_summary.json > $(FLOW_BUILD)/power_selftest.log 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/power_selftest.log; \
+	grep -q "FAIL idle / full load is 20.0%" $(FLOW_BUILD)/power_selftest.log && \
+	grep -q "FAIL partial load / full load is 50.0%" $(FLOW_BUILD)/power_selftest.log && test $$status -eq 1 && \
+	echo "The power check failed both ratios, as it must"
 
 # Power ratios of the three workloads on the final netlist, with the sign-off run's typical extraction
 power-ratios:

@@ -484,6 +484,42 @@ def rst_table(header, rows):
 
 # Main
 
+def judge_ratios(workloads, corners, names, judged):
+    """Idle and partial load against full load, judged at TT where the design has a layout."""
+    ratios = []
+    failures = []
+    by_name = {item["name"]: item for item in workloads}
+    for name, limit in RATIO_LIMITS.items():
+        if name not in names:
+            continue
+        if name not in by_name or "workload" not in by_name:
+            failures.append(f"no {name} to full-load ratio, because the full-load or {name} result is missing")
+            continue
+        ratio = {"name": f"{by_name[name]['label']} / full load", "limit": limit}
+        for corner in corners:
+            ratio[corner] = by_name[name]["power"][corner]["total"] / by_name["workload"]["power"][corner]["total"]
+        ratio["met"] = ratio["tt"] <= limit if judged else None
+        if ratio["met"] is False:
+            failures.append(f"{ratio['name']} is {100 * ratio['tt']:.1f}% at TT, over {100 * limit:.0f}%")
+        elif ratio["met"] is None:
+            failures.append(f"{ratio['name']} is not judged, because without a layout the clock network is missing")
+        ratios.append(ratio)
+    return ratios, failures
+
+
+def judge_summary(path):
+    """Judges the ratios of a summary written by an earlier run again, without simulating."""
+    summary = json.loads(Path(path).read_text())
+    names = [item["name"] for item in summary["workloads"]]
+    ratios, failures = judge_ratios(summary["workloads"], summary["corners"], names or list(RATIO_LIMITS),
+                                    bool(summary.get("def")))
+    for ratio in ratios:
+        print(f"power: {ratio['name']} {100 * ratio['tt']:.1f}% at TT, limit {100 * ratio['limit']:.0f}%")
+    for failure in failures:
+        print(f"power: FAIL {failure}")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default="", help="netlist without a layout")
@@ -673,22 +709,9 @@ def main():
             f"{100 * coverage:.1f}% of pins annotated, power {seconds:.0f} s")
 
     # Ratios against full load
-    by_name = {item["name"]: item for item in summary["workloads"]}
-    for name, limit in RATIO_LIMITS.items():
-        if name not in args.workloads:
-            continue
-        if name not in by_name or "workload" not in by_name:
-            failures.append(f"no {name} to full-load ratio, because the full-load or {name} result is missing")
-            continue
-        ratio = {"name": f"{by_name[name]['label']} / full load", "limit": limit}
-        for corner in summary["corners"]:
-            ratio[corner] = by_name[name]["power"][corner]["total"] / by_name["workload"]["power"][corner]["total"]
-        ratio["met"] = ratio["tt"] <= limit if args.def_file else None
-        if ratio["met"] is False:
-            failures.append(f"{ratio['name']} is {100 * ratio['tt']:.1f}% at TT, over {100 * limit:.0f}%")
-        elif ratio["met"] is None:
-            failures.append(f"{ratio['name']} is not judged, because without a layout the clock network is missing")
-        summary["ratios"].append(ratio)
+    ratios, ratio_failures = judge_ratios(summary["workloads"], summary["corners"], args.workloads, bool(args.def_file))
+    summary["ratios"] += ratios
+    failures += ratio_failures
 
     # What rests on estimates
     notes = summary["notes"]
@@ -729,4 +752,7 @@ def main():
 
 
 if __name__ == "__main__":
+    # --judge SUMMARY judges an earlier run's figures again, for the check's self-test
+    if len(sys.argv) == 3 and sys.argv[1] == "--judge":
+        sys.exit(judge_summary(sys.argv[2]))
     main()
