@@ -21,6 +21,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 
+# SRAM clocks are taken from higher in the tree where that gives this much hold in ps at every SRAM pin,
+# keeping this much setup into and out of the SRAMs, with feeds at most this far from the clock pin.
+export SRAM_HOLD_TARGET = 20
+export SRAM_SETUP_GUARD = 100
+export SRAM_FEED_REACH_UM = 150
+
 # Repair margins in ps. The hold margin covers the step from estimated to extracted wires, on top of
 # the 8 ps of hold uncertainty in the constraints.
 export SETUP_SLACK_MARGIN = 0
@@ -29,6 +35,11 @@ export HOLD_SLACK_MARGIN = 12
 # Global and detailed routing, signals on M2 to M7
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+
+# ECO on the routed database: it runs only where extraction shows a miss at some corner, and then
+# repairs with these margins in ps.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 2
 
 # Final timing at both corners from the extracted wires
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

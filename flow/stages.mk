@@ -101,6 +101,7 @@ $(PLACED_DEF): $(STAMPS)/place.sha256
 	$(LAYOUT_MAKE) do-place && \
 	VIEW_ODB=$(LAYOUT_RESULTS)/3_place.odb VIEW_DEF=$@ VIEW_NETLIST=$(PLACED_DIR)/$(DESIGN_NAME).v \
 	VIEW_EQUIV_NETLIST=$(PLACED_DIR)/$(DESIGN_NAME)_no_scan_out.v $(LAYOUT_SCRIPT) flow/write_views.tcl && \
+	cp $(FLOW_REPORTS)/scan_chains.txt $(PLACED_DIR)/scan_chains.txt && \
 	echo "place $$(( $$(date +%s) - $$start )) s" >> $(FLOW_REPORTS)/stage_times.txt
 	@cat $(FLOW_REPORTS)/place_global_place_timing.txt $(FLOW_REPORTS)/place_detail_place_timing.txt
 
