@@ -1,6 +1,7 @@
 # Tool commands behind the stages of flow/stages.mk
 
-NUM_CORES ?= 4
+# Six threads: the layout stages repeat exactly at a given count, and the sign-off layout is built at six.
+NUM_CORES ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 
 tool_path = $(or $(shell command -v $(1)),$(error $(1) is not installed))

@@ -3,10 +3,10 @@
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
-# NETLIST is empty by default in tools/power.mk, so the final netlist is the default here. The chain
-# report is taken from the same layout unless it is given.
+# NETLIST is empty by default in tools/power.mk, so the final netlist is the default here. The flow
+# keeps each stage's chain report beside its netlist, since the chains are reordered after the tree.
 SCAN_NETLIST = $(or $(NETLIST),$(or $(FLOW_BUILD),build/flow)/final/biwa_ncm.v)
-SCAN_CHAINS_REPORT ?= $(dir $(SCAN_NETLIST))../reports/scan_chains.txt
+SCAN_CHAINS_REPORT ?= $(dir $(SCAN_NETLIST))scan_chains.txt
 SCAN_BUILD ?= build/scan
 SCAN_SELFTEST_BUILD ?= build/scan_selftest
 SCAN_SEED ?= 1
