@@ -91,10 +91,11 @@ check-figures-selftest:
 # failed check whose key stands in signoff/pending is open, and any other fails the target.
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-figures scan-shift xcheck power-ratios
 
 signoff: final
-	@signoff run -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) $(CONFIG) --out $(SIGNOFF_OUT) | tee $(FLOW_BUILD)/signoff.log; \
+	@signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D flow=$(FLOW_BUILD) $(CONFIG) --out $(SIGNOFF_OUT) | tee $(FLOW_BUILD)/signoff.log; \
 	status=$${PIPESTATUS[0]}; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  key=$$(echo $$check | tr - _); \
