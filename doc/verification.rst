@@ -32,9 +32,9 @@ Run                 What it checks
 
 All twelve runs pass on the RTL in the sign-off command's simulator and in the
 four-state simulator, and from three random starts and from all ones with
-Verilator's unknown-value settings. They have not been run on a netlist yet,
-except by the power estimate, which runs ``workload``, ``idle`` and
-``partial`` on the placed netlist.
+Verilator's unknown-value settings. The sign-off command's gate-level check
+runs them on the synthesized and the final netlist; the power script runs
+``workload``, ``idle`` and ``partial`` on the final netlist.
 
 Mutants
 -------
@@ -70,7 +70,54 @@ Known weaknesses
   ``workload`` run uses 10 ns.
 * The two cases whose order the interface leaves free (a ring write against
   a RUN, a replica write into a slot in use) are not checked.
-* On the netlist from an unknown (X) start, the full-load run fails with
-  zero-energy reports in the four-state simulator, while it passes from
-  random and all-zero starts; the cause is not found yet.
-* Scan shift mode is not simulated yet.
+* The scan shift check runs without delays, so it shows the chains' wiring,
+  order, polarity and clocks but not their hold timing, which only the
+  sign-off timing covers. Capture through D with ``scan_en`` low, a reset
+  during shift and the four flops of the two reset synchronizers, which are
+  outside the chains, are not simulated.
+* The four-state check sees no report in its short run, so its check that
+  ``rpt_data`` is known while ``rpt_valid`` is high has no sample.
+* Partial-load power meets its limit by 0.2 points at TT (39.8% of full
+  load on the routed r10 layout). At SS, where leakage is about seven times
+  larger, the same ratio is 44.1% and idle is 17.3%. The limits are judged
+  at TT.
+
+Gate level
+----------
+
+Three checks of the project's own run on a netlist with the kit's cell
+models, in the four-state simulator without delays. Each is listed in
+``signoff/pending`` until it passes on the sign-off layout.
+
+===================  ===========================================================================
+Check                What it does
+===================  ===========================================================================
+``scan-shift``       shifts a seeded pattern from X through each of the eight chains on its own
+                     clock, reads every chain flop by name after L shifts against the chain
+                     report, checks ``scan_out`` after exactly L cycles and that every scan flop
+                     is in one chain
+``xcheck``           on the RTL and the netlist from an all-X start, three orders of releasing the
+                     two resets, then 300 cycles of each clock and some traffic: ``cmd_ready``,
+                     ``rpt_valid`` and ``ring_out_valid`` must be known from edge e_a + 2 and low
+                     to e_r + 3, and data must be known while its valid is high
+``power-ratios``     the ``workload``, ``idle`` and ``partial`` runs on the final netlist from a
+                     seeded random start, with the extracted typical parasitics; idle at most 15%
+                     and partial load at most 40% of full load at TT
+===================  ===========================================================================
+
+Each was seen to fail on a bad input. The scan check's self-test swaps two
+links of chain 3, ties an SI of chain 7 low and damages the chain report, and
+requires each case to fail for its own reason. The four-state check's
+self-test makes the flop behind ``cmd_ready`` hold its own value, so that it
+never takes its reset, and requires the check to report ``cmd_ready``
+unknown after reset. The power script fails when a ratio is missed; it was
+seen to fail on the placed netlist of an earlier RTL (runs/r05). CI runs the
+first two and their self-tests on the placed netlist.
+
+The four-state check found that the bench released the core before the ring
+registers had taken their reset. From an unknown start the ring's crossing
+request was then undefined while the core was already running, the core took
+a stray replica write, and the full-load run on the netlist gave unknown
+energies, which the report printer showed as zero. The specification now
+states the power-up order (reset section), the bench keeps it, and the
+full-load run on the r10 netlist passes from an all-X start.
