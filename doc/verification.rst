@@ -39,9 +39,10 @@ runs them on the synthesized and the final netlist; the power script runs
 Mutants
 -------
 
-The sign-off command's mutant check catches 27 of 30 mutants over all
-modules and 16 of 20 in control logic (bars 26 and 14). Seven survive. Six of
-them were read in the RTL and appear unable to change any port; this was
+In the whole sign-off run r12 the mutant check caught 26 of 30 mutants over
+all modules and 17 of 20 in control logic (bars 26 and 14); an earlier draw
+caught 27 and 16. Over both draws eight mutants survive. The first six
+below were read in the RTL and appear unable to change any port; this was
 not proved or simulated:
 
 * ``u_energy.used_2`` stuck at 1 after reset or abort: it is read only with
@@ -61,7 +62,11 @@ not proved or simulated:
   lane, whose window lies inside the stage's live cycles.
 
 The seventh is the RSRP filter's upper clamp, which the energy bound makes
-unreachable (see the specification's number formats).
+unreachable (see the specification's number formats). The eighth, new in
+r12's draw, holds group 1's ``segment_busy`` at 1, so a head register copy
+loads in every cycle. That costs power and changes no port, so no run of
+the bench can catch it; the power ratios would show it only if it reached
+every group.
 
 Known weaknesses
 ----------------
@@ -70,6 +75,10 @@ Known weaknesses
   ``workload`` run uses 10 ns.
 * The two cases whose order the interface leaves free (a ring write against
   a RUN, a replica write into a slot in use) are not checked.
+* No test catches the ``segment_busy`` survivor. A check that a head copy
+  holds while its segment is idle would have to look inside the group, and
+  the sign-off command runs the same bench on the flat netlist, where those
+  names are gone.
 * The scan shift check runs without delays, so it shows the chains' wiring,
   order, polarity and clocks but not their hold timing, which only the
   sign-off timing covers. Capture through D with ``scan_en`` low, a reset

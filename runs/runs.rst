@@ -2,10 +2,11 @@ Runs
 ====
 
 All runs at the SS corner (0.63 V, 100 C) at 941 ps with 5% OCV and 30 ps
-of setup uncertainty, four threads. WNS and TNS are setup slack after
-detailed placement with placement parasitics; hold is with ideal clocks.
-Area is standard-cell area from synthesis. Overflow and DRC need routing,
-which these runs did not reach.
+of setup uncertainty, with the thread counts that the records give (six for
+the layout stages from r10 on). For placement rows, WNS and TNS are setup slack after detailed
+placement with placement parasitics, hold is with ideal clocks, and area is
+standard-cell area from synthesis. Routed rows give the final figures
+after extraction, with area after repair and hold buffering.
 
 =====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
 Run    What it decided                     N      Stage        WNS (ps)   TNS (ps)     Hold      Overflow  DRC          Area
@@ -20,14 +21,21 @@ r08    clock tree, routing, hold margin    40     routed       +25.5      0     
 r09    head copies load by segment         40     placement    -8.2       -8.2         +11.4     .         .            12,570
 r10    back end on the current RTL         40     routed       +70.1      0            -0.7 FF   2 [2]_    0 markers    15,866
 r11    first whole sign-off run (partial)  40     sign-off     pass       pass         pass      .         .            .
+r12    whole sign-off run on r10: PASS     40     sign-off     +72.6      0            +0.9 FF   .         0 judged     15,866
+r13    scan order along the tree, SRAMs    40     routed       +15.7      0            +10.6 FF  0         0 markers    14,681
 =====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
 
 .. [1] A trial global route outside the flow, with three extra iterations.
 .. [2] Tracks over after global routing, all at one gcell; detailed routing
    cleared them. r08's area is after repair and hold buffering.
 
-The r08 and r10 rows are after extraction, at SS for setup and FF for hold.
+The r08, r10 and r13 rows are after extraction, at SS for setup and FF for
+hold, in the flow's own report. The r12 row is sign-off's slack check at SS
+and FF; its DRC column counts the markers that sign-off judges.
+``signoff.csv`` is written by the sign-off command's ``--record``, with the
+figures of the last recorded whole run.
 
 Records: ``r01_first_synthesis.rst``, ``r03_placement_n32.rst`` (with r02),
 ``r05_sizing_power.rst``, ``r06_n40_fixes.rst``, ``r07_power_n40.rst``,
-``r08_route_n40.rst``, ``r09_segment_loads.rst``, ``r10_route_final_rtl.rst``, ``r11_first_signoff_run.rst``.
+``r08_route_n40.rst``, ``r09_segment_loads.rst``, ``r10_route_final_rtl.rst``, ``r11_first_signoff_run.rst``,
+``r12_signoff_pass_r10.rst``, ``r13_tree_scan_order.rst``.
