@@ -64,8 +64,9 @@ First review
      - rework
      - Every hand-placed gate is open while its domain is in reset; the group
        gate's enable is a register outside the band.
-     - Gate-level runs from random and all-ones starts, and the four-state
-       run after reset (at the first full sign-off run).
+     - Gate-level runs from random and all-ones starts (sign-off's gatesim,
+       24 of 24 in r12), and the four-state reset check on the RTL and the
+       final netlist from an all-X start (``make xcheck``, r12).
    * - R7
      - A command offered at the edge where reset takes effect is handshaken
        and lost; samples and ring bytes near reset vanish without a rule.
@@ -98,8 +99,8 @@ First review
      - blocks a target
      - N is set nearest 50,000 cells, the partial-load ratio is estimated on
        the placed netlist at that N, and N is raised if it is over 40%.
-     - The trial power estimate in ``runs/``, and the power script at
-       sign-off.
+     - The trial power estimate in ``runs/``, and the power script on the
+       final netlist (``make power-ratios``: 39.8% on r10, runs/r12).
 
 Second review
 -------------

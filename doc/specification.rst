@@ -516,9 +516,12 @@ Scan
 The RTL has the scan ports ``scan_en``, ``scan_mode``, ``scan_in[7:0]`` and
 ``scan_out[7:0]``, with ``scan_out`` tied low, so that the pins are fixed
 from the first floorplan. The flow replaces the flops by scan flops and
-stitches eight chains by location. Chain 7 holds the ring-domain registers
-alone, so no shift path crosses clocks, and chains 0 to 6 split the core
-registers evenly. The ASAP7 scan flops have no asynchronous reset, which is
+stitches eight chains by location after the first global placement. Once
+the clock tree is built, the core chains are cut again along the tree, so
+that consecutive flops share a leaf clock net and a bare QN-to-SI link needs
+no hold buffer. Chain 7 holds the ring-domain registers alone, so no shift
+path crosses clocks, and chains 0 to 6 split the core registers evenly. No
+chain ends on the first stage of a synchronizer. The ASAP7 scan flops have no asynchronous reset, which is
 why every register but the two reset synchronizers resets synchronously or
 not at all. ``scan_en`` drives the test enable of every clock gate.
 
@@ -596,4 +599,9 @@ and M8 and M9 straps with the block's supply pins on M9; macros connect
 through M5 straps across their M4 pins. Static IR drop stays under 3% of the
 supply with 3.0 mW for each snapshot SRAM and 1.5 mW for each smaller one
 (an estimate, since the SRAM views are typical only). The clock enters at the
-middle of the south edge.
+middle of the south edge. The SRAM clock pins are taken off the tree while it
+is built, so that the tree builder gives them no tree of their own, and are
+then fed from the register tree. Each is fed from the highest net of its
+branch that leaves 20 ps of hold at every SRAM pin and at least 100 ps of
+setup into and out of the SRAM, which clocks the SRAMs a little ahead of the
+flops that write them.
