@@ -9,7 +9,7 @@ updates the beam's timing, frequency and layer-3 filtered RSRP and sends a
 64-bit report. It is one flat hard macro in ASAP7 at 1.0625 GHz (941 ps at
 SS, 0.63 V, 100 C) with seven SRAMs.
 
-<img src="runs/pictures/r10_routed_n40.png" width="420" alt="routed layout at N = 40 (run r10)">
+<img src="runs/pictures/r13_routed_n40.png" width="420" alt="routed layout at N = 40 (runs r13 and r14)">
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers, commands and reports in
@@ -18,57 +18,65 @@ ports, registers, commands and reports in
 
 ## Status
 
-The design is **not signed off**. It exists at full size (N = 40 lanes per
-group, 79,361 synthesized cells), passes its own testbench and mutant bars,
-is placed on the designed floorplan and proved equal to the RTL after
-placement, and a first pass has taken it through clock tree and routing to a
-merged GDS. A first whole `signoff run` on that layout (runs/r11) passed every
-check that finished (slack in both modes at three corners, LVS, equivalence
-with the RTL, coverage, routing, clocks and the constraint checks); its
-gate-level simulation, power, IR drop, DRC and mutant checks had not finished
-when this was written, so it gave no verdict.
+The design is **signed off**: the whole sign-off run on the layout of run
+r14, built from a clean checkout of commit e22a639 by `make signoff`, ended
+SIGNOFF PASS in both modes, `func` and `shift`, at SS, TT and FF, with
+nothing in `signoff/pending`. The project's own checks (utilization, SLVT
+share, clock gating, scan shift through every chain, the four-state reset
+check and the power ratios) passed on the same layout. The previous layout
+(r10, with 14,000 more hold buffers) also passed a whole run (r12).
+
+The RTL is frozen: it is the RTL of commit 77ad09b, unchanged since, and
+the freeze took effect with the fixed outline at commit 46d8e59. From there
+an RTL change needs a reason from a report, a review or a failing test.
+The outline was fixed at the freeze from the synthesized area at 56% and
+1.4:1 (specification, Floorplan). CI runs bench, coverage and mutants from
+the freeze on. The whole run was not made with `--release`, whose bars were
+not tried.
 
 Closed: specification, interface and review table; reference model and
-twelve-run bench on the full-size RTL; mutants in CI; N set from the trial
-synthesis and power estimates (runs/r01, r05); placed WNS at SS within the
--47 ps bound; routed timing, electrical, clock, placement and routing sign-off
-groups passing on the r08 layout.
+twelve-run bench; N set from the trial synthesis and power estimates
+(runs/r01, r05); clock tree, routing, ECO stage and GDS; a whole sign-off
+run on the routed design (r12, r14); the own checks, each seen to fail on a
+bad input; coverage at 98.9% of lines and 99.0% of branches.
 
-Open (see the run records and doc/verification.rst):
+Open and known weaknesses (doc/verification.rst has the full list):
 
-- partial-load power meets its limit by only 0.2 points (39.8% of full
-  load, an estimate on the placed netlist, runs/r09); it must be measured
-  again on the routed design;
-- fast-corner hold misses by 0.7 ps at two endpoints after routing, and
-  about 16,000 hold buffers are needed, most for scan shift paths and the
-  SRAM write data (runs/r08, r10);
-- without a verdict yet: sign-off's gate-level simulation, power, IR drop,
-  DRC and mutants on the routed layout; not run yet: the scan shift
-  simulation, the four-state simulation, coverage in CI, RTL freeze.
+- partial-load power meets its limit by 0.1 point at TT (39.9%), less than
+  the estimate's error, and at SS it is 43.6%; masked lanes' chain
+  registers still shift every cycle;
+- setup slack at SS is +20.4 ps on the r14 layout, against +72.6 ps on r10;
+  the cause of the drop was not found;
+- over two draws eight mutants survive: six are read as unable to reach a
+  port, without proof, one is the unreachable RSRP clamp, and one
+  (`segment_busy` stuck at 1) only costs power and has no test;
+- the SRAM views are typical only, so SRAM paths, power and IR drop are
+  estimates; the kit has no LVS deck and sign-off's DRC judges only the
+  rules that stock blocks keep;
+- the ring clock runs at 2.3 ns in eleven bench runs; the cases whose order
+  the interface leaves free are not checked.
 
-Figures below come from commit 77ad09b unless a row names a run on an
-earlier commit: r06 and r08 ran on the RTL of b12cb21, before the segment
-loads of 77ad09b (timing and power only) and the energy store guard of
-c402fc6 (no change of function).
+Figures below come from commit e22a639 (layout r14, identical to r13)
+unless a row names another run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | placed WNS -8.2 ps; routed and extracted +70.1 ps (the flow's report); sign-off setup slack +31.2 ps on the r08 layout | r09, r10, r08 |
-| hold, 8 ps uncertainty, SS and FF | met | -0.7 ps at FF, two endpoints (the flow's report, r10); sign-off hold slack +4.0 ps on the r08 layout | r10, r08 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | sign-off setup slack +20.4 ps at SS (+72.6 ps on r10) | r14, r12 |
+| hold, 8 ps uncertainty, SS and FF | met | sign-off hold slack +8.1 ps at FF, +22.6 ps at SS (+0.9 ps at FF on r10) | r14, r12 |
 | pass cycles (one pass, N x 4 window) | at most 600 | 590 | bench, workload run |
-| size | about 50,000 cells, N from 24 to 40 | 79,361 synthesized at N = 40 (53,007 at N = 24) | r01, r09 |
-| utilization, cells and macros over the core | 56% at the start | 56.0% planned, 60.3% routed | r09, r10 |
-| outline | rectangle 1.4:1 | core 268.4 x 191.7 um (1.40:1) | r06 |
-| idle power | at most 15% of full load | 10.2% at TT (estimate) | r09 |
-| partial-load power | at most 40% of full load | 39.8% at TT (estimate) | r09 |
-| flops behind clock gates | at least 90% | 98.9% of 18,709 | r06 placed netlist |
-| SLVT share | at most 28% of cells | 7.6% | r06 placed netlist |
-| signal layers | M2 to M7 | routed on M2 to M7, 0 router markers | r10 |
-| static IR drop | 3% per rail | 2.17% VDD, 2.79% VSS (the flow's own report, not sign-off) | r08 |
-| scan | eight chains, ring registers alone in chain 7 | chains 0 to 6 of 2,665 to 2,666 flops, chain 7 of 49 | r06 |
-| DRC, LVS | kit deck clean | LVS passed; DRC without a verdict yet | r11 |
+| size | about 50,000 cells, N from 24 to 40 | 79,361 synthesized at N = 40 (53,007 at N = 24); 84,484 routed | r01, r09, r13 |
+| utilization, cells and macros over the core | 56% at the start | 56.00% at the floorplan, 57.97% routed | r14 |
+| outline | rectangle 1.4:1, fixed at freeze | core 268.38 x 191.70 um (1.40:1), die 272.70 x 196.02 um | r10, r14 |
+| idle power | at most 15% of full load | 11.1% at TT (16.2% at SS), estimates from the final netlist | r14 |
+| partial-load power | at most 40% of full load | 39.9% at TT (43.6% at SS), estimates from the final netlist | r14 |
+| flops behind clock gates | at least 90% | 98.94% of 18,705 | r14 |
+| SLVT share | at most 28% of cells | 6.04% of 84,484 cells | r14 |
+| signal layers | M2 to M7 | routed on M2 to M7, 0 router markers, 0 overflow | r13 |
+| static IR drop | 3% per rail | 0.72% VDD, 0.77% VSS (sign-off, an estimate) | r14 |
+| scan | eight chains, ring registers alone in chain 7 | chains 0 to 6 of 2,664 to 2,665 flops, chain 7 of 49; scan shift passes | r14 |
+| DRC, LVS | kit deck clean | sign-off drc and lvs pass; the kit has no LVS deck, and drc judges only the rules that stock blocks keep | r14 |
 
 ## Building and testing
 
@@ -76,11 +84,16 @@ The test command, which CI runs (`.ci/run`), is
 
     make test
 
-It runs the bench and mutants on the RTL, synthesis, floorplan and placement,
-the equivalence check of the placed netlist against the RTL, early sign-off on
-the placed DEF, and the floorplan and scan check with its self-test. Single
-stages: `make bench`, `make mutants`, `make synth floorplan place`,
-`make equivalence`, `make early`, `make check-floorplan`, `make power`.
+It runs the bench, coverage and mutants on the RTL, synthesis, floorplan and
+placement, the equivalence check of the placed netlist against the RTL,
+early sign-off on the placed DEF, the floorplan and scan check, the scan
+shift and four-state checks on the placed netlist, and the self-tests of
+the project's checks. `make signoff` builds the level from the RTL to GDS
+(`synth floorplan place cts global-route route eco final`), runs the whole
+sign-off run and then the project's own checks (`check-figures`,
+`scan-shift`, `xcheck`, `power-ratios`); it took 68 minutes on 15 cores (runs/r14).
+`make views` writes the hand-off views (GDS, abstract LEF, Liberty at SS,
+TT and FF, netlist, SPEF and both modes' SDC) to `build/flow/views/`.
 `make sincos` regenerates the derotator's tables. Outputs go to `build/`,
 which may be a link to a cache folder and is never committed.
 
@@ -104,9 +117,9 @@ The project needs these installed tools:
 | `models/` | the project's own models of the three SRAM macros |
 | `model/`, `tb/` | the bit-exact reference model and the self-checking testbench |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
-| `flow/` | floorplan, pins, power grid, scan, placement and later stages |
-| `scripts/` | table generator, floorplan check, power estimate |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO and hand-off views |
+| `scripts/` | table generator, floorplan and figures checks, power, scan and four-state checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and verification |
 | `tools/` | everything that names the team's tools |
