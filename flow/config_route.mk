@@ -14,8 +14,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # Clock tree
 # Timing is repaired in the hook after the constraints are read again, because the port budgets count
-# from the mean clock arrival, which the tree sets.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# from the mean clock arrival, which the tree sets. Four buffer sizes let the tree builder drive the
+# small leaf clusters with small buffers. An all-BUFx12 tree spent 3.3 mW in idle, a third of it
+# internal power of leaf buffers, which raised both power ratios.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
