@@ -1,0 +1,23 @@
+# Segment-load check: Poppy runs the main bench on the RTL with tb/loads bound into every group
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+LOADS_BUILD ?= build/loads
+LOADS_TIMEOUT_S ?= 600
+
+LOADS_SIMULATE = tools/loads_sim.sh
+LOADS_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+LOADS_RUN = LOADS_THREADS=$(NUM_CORES) python3 scripts/loads/run_loads.py --simulate "$(LOADS_SIMULATE)" \
+  --cell-models $(LOADS_CELLS) --models $(wildcard models/*.sv) --timeout-s $(LOADS_TIMEOUT_S)
+
+.PHONY: loads loads-selftest
+
+loads:
+	$(LOADS_RUN) --out $(LOADS_BUILD)/rtl
+
+# The same runs with segment_busy stuck at 1 in a copy of ncm_group.sv. Every run must end with
+# the bench passing and the hold check failing in group 1.
+loads-selftest:
+	python3 scripts/loads/mutate_group.py --out $(LOADS_BUILD)/selftest/ncm_group.sv
+	$(LOADS_RUN) --replace rtl/ncm_group.sv=$(LOADS_BUILD)/selftest/ncm_group.sv --out $(LOADS_BUILD)/selftest \
+	  --expect-hold-failure 1
