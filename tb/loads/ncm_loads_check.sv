@@ -1,0 +1,116 @@
+// Segment loads at the group head. A head register copy must load for each cycle in which a lane of its
+// segment accumulates and hold its value in all other cycles. We bind this into every ncm_group and read
+// the derotator's copies and the lanes' enable registers by name.
+module ncm_loads_check #(
+  parameter int LANES = 40,
+  parameter int SEGMENT = 8,
+  parameter int COPIES = (LANES + SEGMENT - 1) / SEGMENT
+) (
+  input logic              clk,
+  input logic              reset,
+  input logic signed [7:0] head_i [COPIES],
+  input logic signed [7:0] head_q [COPIES],
+  input logic signed [7:0] rotated_i,
+  input logic signed [7:0] rotated_q
+);
+
+  logic [LANES-1:0]  lane_enable;
+  logic [COPIES-1:0] segment_active;
+  logic              reset_1;
+  logic              reset_2;
+  logic              checking;
+
+  // lane enables, read upward from the group
+  for (genvar k = 0; k < LANES; k++) begin : g_enable
+    assign lane_enable[k] = g_lane[k].u_lane.enable;
+  end
+
+  always_comb begin
+    segment_active = '0;
+    for (int k = 0; k < LANES; k++) begin
+      segment_active[k / SEGMENT] |= lane_enable[k];
+    end
+  end
+
+  // The lanes' enables are unknown until the reset has reached them, and the copies have no reset, so
+  // checking waits until the reset has been low for three cycles.
+  always_ff @(posedge clk) begin
+    reset_1 <= reset;
+    reset_2 <= reset_1;
+  end
+
+  assign checking = reset === 1'b0 && reset_1 === 1'b0 && reset_2 === 1'b0;
+
+  // checks and counts per segment
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    longint idle_cycles = 0;
+    longint exposed_cycles = 0;
+    longint busy_cycles = 0;
+    longint hold_failures = 0;
+    longint load_failures = 0;
+    longint unknown_enables = 0;
+
+    // Only the first failures of each kind are printed, the rest are counted at the end.
+    known_enable : assert property (@(posedge clk) checking |-> !$isunknown(segment_active[copy]))
+      else begin
+        unknown_enables++;
+        if (unknown_enables <= 3) begin
+          $error("LOADS ENABLE: segment %0d has an unknown lane enable (%m)", copy);
+        end
+      end
+
+    holds : assert property (@(posedge clk) checking && segment_active[copy] === 1'b0
+                             |-> head_i[copy] === $past(head_i[copy]) && head_q[copy] === $past(head_q[copy]))
+      else begin
+        hold_failures++;
+        if (hold_failures <= 3) begin
+          $error("LOADS HOLD: segment %0d has no lane enabled but its head copy loaded %0d %0d after %0d %0d (%m)",
+                 copy, head_i[copy], head_q[copy], $past(head_i[copy]), $past(head_q[copy]));
+        end
+      end
+
+    loads : assert property (@(posedge clk) checking && segment_active[copy] === 1'b1
+                             |-> head_i[copy] === $past(rotated_i) && head_q[copy] === $past(rotated_q))
+      else begin
+        load_failures++;
+        if (load_failures <= 3) begin
+          $error("LOADS LOAD: segment %0d has a lane enabled but its head copy holds %0d %0d, not %0d %0d (%m)",
+                 copy, head_i[copy], head_q[copy], $past(rotated_i), $past(rotated_q));
+        end
+      end
+
+    // An idle cycle is exposed when the derotator offered a sample other than the one held, so that a
+    // wrong load would have changed the copy.
+    always @(posedge clk) begin
+      if ($sampled(checking)) begin
+        if ($sampled(segment_active[copy]) === 1'b1) begin
+          busy_cycles++;
+        end else if ($sampled(segment_active[copy]) === 1'b0) begin
+          idle_cycles++;
+          if ($past(rotated_i) !== $past(head_i[copy]) || $past(rotated_q) !== $past(head_q[copy])) begin
+            exposed_cycles++;
+          end
+        end
+      end
+    end
+
+    final begin
+      $write("LOADS: %m segment %0d: %0d checked, %0d idle, %0d exposed, %0d busy, ",
+             copy, idle_cycles + busy_cycles, idle_cycles, exposed_cycles, busy_cycles);
+      $display("%0d hold failures, %0d load failures, %0d unknown", hold_failures, load_failures, unknown_enables);
+    end
+  end
+
+endmodule
+
+bind ncm_group ncm_loads_check #(
+  .LANES   (LANES),
+  .SEGMENT (SEGMENT)
+) u_loads_check (
+  .clk       (clk),
+  .reset     (reset),
+  .head_i    (u_derotator.out_i),
+  .head_q    (u_derotator.out_q),
+  .rotated_i (u_derotator.saturated_i),
+  .rotated_q (u_derotator.saturated_q)
+);
