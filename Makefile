@@ -14,6 +14,7 @@ help:
 	@echo "make coverage   bench coverage of the RTL"
 	@echo "make views      hand-off views of the final layout: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make check-figures scan-shift xcheck power-ratios   the project's own checks of the final layout"
+	@echo "make loads      the segment-load check on the RTL, and loads-selftest"
 	@echo "make signoff    the level from synthesis to GDS, the sign-off run and the project's own checks"
 	@echo "make test       what CI runs"
 
@@ -43,10 +44,12 @@ include flow/stages_views.mk
 include tools/power.mk
 include tools/scan.mk
 include tools/xcheck.mk
+include tools/loads.mk
 
 # What CI runs, in order
 TEST_STAGES = function synth floorplan place equivalence early check-floorplan check-floorplan-selftest \
-  scan-shift-placed scan-shift-placed-selftest xcheck-placed check-figures-selftest power-ratios-selftest
+  scan-shift-placed scan-shift-placed-selftest xcheck-placed check-figures-selftest power-ratios-selftest \
+  loads loads-selftest
 
 test: $(TEST_STAGES)
 

@@ -66,7 +66,12 @@ unreachable (see the specification's number formats). The eighth, new in
 r12's draw, holds group 1's ``segment_busy`` at 1, so a head register copy
 loads in every cycle. That costs power and changes no port, so no run of
 the bench can catch it; the power ratios would show it only if it reached
-every group.
+every group. The segment-load check (``make loads``, in CI) binds a checker
+into every group: a head register copy must keep its value in each cycle in
+which no lane of its segment is enabled, and take the derotator's output
+when one is. It runs the ``partial`` and ``workload`` runs on the RTL (14 s)
+and passes. Its self-test puts this mutant into a copy of the group, where
+the bench still passes and the check fails in group 1.
 
 Known weaknesses
 ----------------
@@ -75,10 +80,10 @@ Known weaknesses
   ``workload`` run uses 10 ns.
 * The two cases whose order the interface leaves free (a ring write against
   a RUN, a replica write into a slot in use) are not checked.
-* No test catches the ``segment_busy`` survivor. A check that a head copy
-  holds while its segment is idle would have to look inside the group, and
-  the sign-off command runs the same bench on the flat netlist, where those
-  names are gone.
+* The ``segment_busy`` survivor is caught only by the segment-load check,
+  which reads names inside the group and so runs on the RTL alone, with the
+  ``partial`` and ``workload`` runs. The sign-off command's draw still counts
+  it as a survivor, since its bench also runs on the flat netlist.
 * The scan shift check runs without delays, so it shows the chains' wiring,
   order, polarity and clocks but not their hold timing, which only the
   sign-off timing covers. Capture through D with ``scan_en`` low, a reset

@@ -49,7 +49,8 @@ Open and known weaknesses (doc/verification.rst has the full list):
   the cause of the drop was not found;
 - over two draws eight mutants survive: six are read as unable to reach a
   port, without proof, one is the unreachable RSRP clamp, and one
-  (`segment_busy` stuck at 1) only costs power and has no test;
+  (`segment_busy` stuck at 1) only costs power, which the segment-load
+  check on the RTL catches;
 - the SRAM views are typical only, so SRAM paths, power and IR drop are
   estimates; the kit has no LVS deck and sign-off's DRC judges only the
   rules that stock blocks keep;
@@ -87,8 +88,8 @@ The test command, which CI runs (`.ci/run`), is
 It runs the bench, coverage and mutants on the RTL, synthesis, floorplan and
 placement, the equivalence check of the placed netlist against the RTL,
 early sign-off on the placed DEF, the floorplan and scan check, the scan
-shift and four-state checks on the placed netlist, and the self-tests of
-the project's checks. `make signoff` builds the level from the RTL to GDS
+shift and four-state checks on the placed netlist, the segment-load check
+on the RTL, and the self-tests of the project's checks. `make signoff` builds the level from the RTL to GDS
 (`synth floorplan place cts global-route route eco final`), runs the whole
 sign-off run and then the project's own checks (`check-figures`,
 `scan-shift`, `xcheck`, `power-ratios`); it took 68 minutes on 15 cores (runs/r14).
