@@ -91,10 +91,11 @@ Known weaknesses
   outside the chains, are not simulated.
 * The four-state check sees no report in its short run, so its check that
   ``rpt_data`` is known while ``rpt_valid`` is high has no sample.
-* Partial-load power meets its limit by 0.1 point at TT (39.9% of full
-  load on the routed r14 layout, 39.8% on r10), less than the estimate's
-  error. At SS, where leakage is about seven times larger, the same ratio
-  is 43.6% and idle is 16.2%. The limits are judged at TT.
+* Partial-load power meets its limit by 0.5 point at TT (39.5% of full
+  load on the routed r15 layout, 39.9% on r13 and 39.8% on r10), no more
+  than the estimate's error. At SS, where leakage is about seven times
+  larger, the same ratio is 43.3% and idle is 15.9%. The limits are judged
+  at TT.
 
 Gate level
 ----------

@@ -24,6 +24,7 @@ r11    first whole sign-off run (partial)  40     sign-off     pass       pass  
 r12    whole sign-off run on r10: PASS     40     sign-off     +72.6      0            +0.9 FF   .         0 judged     15,866
 r13    scan order along the tree, SRAMs    40     routed       +15.7      0            +10.6 FF  0         0 markers    14,681
 r14    make signoff, clean checkout: PASS  40     sign-off     +20.4      0            +8.1 FF   0         0 judged     14,681
+r15    tree of four buffer sizes: PASS     40     sign-off     +39.3      0            +9.8 FF   0         0 judged     14,730
 =====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
 
 .. [1] A trial global route outside the flow, with three extra iterations.
@@ -31,7 +32,7 @@ r14    make signoff, clean checkout: PASS  40     sign-off     +20.4      0     
    cleared them. r08's area is after repair and hold buffering.
 
 The r08, r10 and r13 rows are after extraction, at SS for setup and FF for
-hold, in the flow's own report. The r12 and r14 rows are sign-off's slack check at SS
+hold, in the flow's own report. The r12, r14 and r15 rows are sign-off's slack check at SS
 and FF; its DRC column counts the markers that sign-off judges.
 ``signoff.csv`` is written by the sign-off command's ``--record``, with the
 figures of the last recorded whole run.
@@ -39,4 +40,5 @@ figures of the last recorded whole run.
 Records: ``r01_first_synthesis.rst``, ``r03_placement_n32.rst`` (with r02),
 ``r05_sizing_power.rst``, ``r06_n40_fixes.rst``, ``r07_power_n40.rst``,
 ``r08_route_n40.rst``, ``r09_segment_loads.rst``, ``r10_route_final_rtl.rst``, ``r11_first_signoff_run.rst``,
-``r12_signoff_pass_r10.rst``, ``r13_tree_scan_order.rst``, ``r14_signoff_clean_checkout.rst``.
+``r12_signoff_pass_r10.rst``, ``r13_tree_scan_order.rst``, ``r14_signoff_clean_checkout.rst``,
+``r15_tree_buffer_sizes.rst``.
