@@ -37,8 +37,8 @@ not tried.
 Closed: specification, interface and review table; reference model and
 twelve-run bench; N set from the trial synthesis and power estimates
 (runs/r01, r05); clock tree, routing, ECO stage and GDS; a whole sign-off
-run on the routed design (r12, r14, r15); the own checks, each seen to fail on a
-bad input; coverage at 98.9% of lines and 99.0% of branches.
+run on the routed design (r12, r14, r15); the own checks, each seen to fail
+on a bad input; coverage at 98.9% of lines and 99.0% of branches.
 
 Open and known weaknesses (doc/verification.rst has the full list):
 
@@ -58,8 +58,8 @@ Open and known weaknesses (doc/verification.rst has the full list):
 - the ring clock runs at 2.3 ns in eleven bench runs; the cases whose order
   the interface leaves free are not checked.
 
-Figures below come from commit 1e6a38f (layout r15)
-unless a row names another run.
+Figures below come from commit 1e6a38f (layout r15) unless a row names
+another run.
 
 ## Targets and results
 
@@ -89,11 +89,12 @@ The test command, which CI runs (`.ci/run`), is
 It runs the bench, coverage and mutants on the RTL, synthesis, floorplan and
 placement, the equivalence check of the placed netlist against the RTL,
 early sign-off on the placed DEF, the floorplan and scan check, the scan
-shift and four-state checks on the placed netlist, the segment-load check
-on the RTL, and the self-tests of the project's checks. `make signoff` builds the level from the RTL to GDS
-(`synth floorplan place cts global-route route eco final`), runs the whole
-sign-off run and then the project's own checks (`check-figures`,
-`scan-shift`, `xcheck`, `power-ratios`); it took about an hour on 15 cores (runs/r14, r15).
+shift and four-state checks on the placed netlist, the segment-load check on
+the RTL, and the self-tests of the project's checks. `make signoff` builds
+the level from the RTL to GDS (`synth floorplan place cts global-route route
+eco final`), runs the whole sign-off run and then the project's own checks
+(`check-figures`, `scan-shift`, `xcheck`, `power-ratios`); it took about an
+hour on 15 cores (runs/r14, r15).
 `make views` writes the hand-off views (GDS, abstract LEF, Liberty at SS,
 TT and FF, netlist, SPEF and both modes' SDC) to `build/flow/views/`.
 `make sincos` regenerates the derotator's tables. Outputs go to `build/`,
