@@ -89,3 +89,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 600
+
+# Outline fixed at RTL freeze: die of 272.70 x 196.02 um, from 56% utilization at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 53455
