@@ -15,6 +15,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers, commands and reports in
 [doc/interface.rst](doc/interface.rst), and the review of the plan in
 [doc/design_review.rst](doc/design_review.rst).
+The chip team's integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
