@@ -49,7 +49,7 @@ include tools/loads.mk
 # What CI runs, in order
 TEST_STAGES = function synth floorplan place equivalence early check-floorplan check-floorplan-selftest \
   scan-shift-placed scan-shift-placed-selftest xcheck-placed check-figures-selftest power-ratios-selftest \
-  loads loads-selftest
+  loads loads-selftest pin-table-selftest
 
 test: $(TEST_STAGES)
 
@@ -88,6 +88,20 @@ check-figures-selftest:
 	  grep -q "^FAIL $$item: [0-9]" $(FLOW_BUILD)/check_figures_selftest.log || { echo "The figures check did not fail $$item on the bad layout"; exit 1; }; \
 	done; \
 	test $$status -eq 1 && echo "The figures check failed the bad layout on each target, as it must"
+
+# Pin table of the integration notes, from the final DEF and the abstract LEF of make views
+PIN_TABLE_LABEL ?= the final layout
+.PHONY: pin-table pin-table-check pin-table-selftest
+pin-table:
+	python3 scripts/integration/pin_table.py --def $(FINAL_DEF) --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  --label "$(PIN_TABLE_LABEL)" --write doc/integration.rst
+
+pin-table-check:
+	python3 scripts/integration/pin_table.py --def $(FINAL_DEF) --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  --label "$(PIN_TABLE_LABEL)" --check doc/integration.rst
+
+pin-table-selftest:
+	python3 scripts/integration/selftest.py
 
 # ---------------------------------------------------------------------------------------------------
 # Sign-off of the level: the layout to GDS, the whole sign-off run, then the project's own checks. A
