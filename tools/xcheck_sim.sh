@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state run of the reset check in Poppy, from an all-X start
+# Four-state run of the reset check in Poppy, from an all-X start or a seeded random one
 set -uo pipefail
 
 files=
@@ -7,6 +7,7 @@ top=
 log=
 seed=1
 limit_s=1800
+start_state=
 while [ $# -gt 0 ]; do
   case $1 in
     --files) files=$2; shift 2 ;;
@@ -14,6 +15,7 @@ while [ $# -gt 0 ]; do
     --log) log=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --timeout-s) limit_s=$2; shift 2 ;;
+    --random-start) start_state="-initreg random:$2"; shift 2 ;;
     --) shift; break ;;
     *) echo "xcheck_sim.sh: unknown option $1" >&2; exit 2 ;;
   esac
@@ -27,9 +29,11 @@ if ! command -v poppy >/dev/null; then
   exit 3
 fi
 
-# No -initreg and no --two-state: registers and the cells' tables start at X. The cell models run
-# without their specify blocks, so the flops switch at the clock edge with no delay.
-timeout --kill-after=30 "$limit_s" poppy sim -f "$files" --top "$top" -nospecify \
+# Without --random-start there is no -initreg and no --two-state, so registers and the cells' tables
+# start at X. With it, -initreg draws a 0 or 1 for each cell flop from the seed, as at power-up; it
+# reaches only the netlist's cell tables, never the RTL's registers. The cell models run without their
+# specify blocks, so the flops switch at the clock edge with no delay.
+timeout --kill-after=30 "$limit_s" poppy sim -f "$files" --top "$top" -nospecify $start_state \
   --threads "${XCHECK_THREADS:-4}" --build-threads "${XCHECK_THREADS:-4}" --seed "$seed" "$@" > "$log" 2>&1
 code=$?
 if [ "$code" -eq 124 ] || [ "$code" -eq 137 ]; then
