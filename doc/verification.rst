@@ -87,10 +87,11 @@ Known weaknesses
 * The scan shift check runs without delays, so it shows the chains' wiring,
   order, polarity and clocks but not their hold timing, which only the
   sign-off timing covers. Capture through D with ``scan_en`` low, a reset
-  during shift and the four flops of the two reset synchronizers, which are
+  during shift and the five flops of the two reset synchronizers, which are
   outside the chains, are not simulated.
-* The four-state check sees no report in its short run, so its check that
-  ``rpt_data`` is known while ``rpt_valid`` is high has no sample.
+* From an all-X start the four-state check cannot show the ``ring_late``
+  order safe. ``make xcheck`` runs that order from random start states of
+  the netlist alone (see Gate level).
 * Partial-load power meets its limit by 0.5 point at TT (39.5% of full
   load on the routed r15 layout, 39.9% on r13 and 39.8% on r10), no more
   than the estimate's error. At SS, where leakage is about seven times
@@ -111,28 +112,79 @@ Check                What it does
                      clock, reads every chain flop by name after L shifts against the chain
                      report, checks ``scan_out`` after exactly L cycles and that every scan flop
                      is in one chain
-``xcheck``           on the RTL and the netlist from an all-X start, three orders of releasing the
-                     two resets, then 300 cycles of each clock and some traffic: ``cmd_ready``,
-                     ``rpt_valid`` and ``ring_out_valid`` must be known from edge e_a + 2 and low
-                     to e_r + 3, and data must be known while its valid is high
+``xcheck``           releases the two resets in several orders (below), then runs 300 cycles of
+                     each clock and traffic up to one report: the ring writes the configuration
+                     and the replicas of one cell while the core seeds a beam, captures a
+                     snapshot and runs one pass of 16 offsets. ``cmd_ready``, ``rpt_valid`` and
+                     ``ring_out_valid`` must be known from edge e_a + 2 and low to e_r + 3, data
+                     must be known while its valid is high, the core's ring write register must
+                     stay low from its reset until the traffic, and the commands, ring bytes,
+                     ring writes and reports must all be counted through. A data check with no
+                     sample fails.
 ``power-ratios``     the ``workload``, ``idle`` and ``partial`` runs on the final netlist from a
                      seeded random start, with the extracted typical parasitics; idle at most 15%
                      and partial load at most 40% of full load at TT
 ===================  ===========================================================================
 
-Each was seen to fail on a bad input. The scan check's self-test swaps two
-links of chain 3, ties an SI of chain 7 low and damages the chain report, and
-requires each case to fail for its own reason. The four-state check's
-self-test makes the flop behind ``cmd_ready`` hold its own value, so that it
-never takes its reset, and requires the check to report ``cmd_ready``
-unknown after reset. The power script fails when a ratio is missed; it was
-seen to fail on the placed netlist of an earlier RTL (runs/r05). CI runs the
-first two and their self-tests on the placed netlist.
+The four-state check runs these orders of the two resets:
+
+==============  ======================================================================  ======================
+Order           Resets                                                                  Start states
+==============  ======================================================================  ======================
+``core_first``  both asserted; the core released after four ``ring_clk`` cycles,        all X (RTL, netlist),
+                the ring two cycles later                                               three random (netlist)
+``ring_first``  both asserted; the ring released first, the core two cycles later       the same
+``core_early``  both asserted; the core released after four ``clk`` cycles, before      the same
+                the ring registers have taken their reset
+``ring_late``   the core alone through its reset, then 20 ``ring_clk`` cycles beside    three random (netlist)
+                an unreset ring, then the ring reset
+==============  ======================================================================  ======================
+
+A random start draws a value for every flop of the netlist from a seed, as at
+power-up, while the logic stays four-state. The RTL's registers always start
+unknown, so the random starts run on the netlist alone.
+
+Each check was seen to fail on a bad input. The scan check's self-test swaps
+two links of chain 3, ties an SI of chain 7 low and damages the chain report,
+and requires each case to fail for its own reason. The four-state check has
+two self-tests. One makes the flop behind ``cmd_ready`` hold its own value,
+so that it never takes its reset, and requires the check to report
+``cmd_ready`` unknown after reset. The other runs the check on the RTL with
+the RUN left out, so that no report arrives, and requires it to fail because
+``rpt_data`` was never sampled. The power script fails when a ratio is
+missed; it was seen to fail on the placed netlist of an earlier RTL
+(runs/r05). CI runs the first two checks and their self-tests on the placed
+netlist.
 
 The four-state check found that the bench released the core before the ring
 registers had taken their reset. From an unknown start the ring's crossing
 request was then undefined while the core was already running, the core took
 a stray replica write, and the full-load run on the netlist gave unknown
-energies, which the report printer showed as zero. The specification now
-states the power-up order (reset section), the bench keeps it, and the
-full-load run on the r10 netlist passes from an all-X start.
+energies, which the report printer showed as zero. The ring guard now keeps
+the core from taking a ring write until the ring has left its reset
+(specification, Configuration ring), and the specification no longer asks
+for a power-up order. The check reads the core's ring write register before
+the traffic:
+
+==============================  ================================  ==============================
+Order, start                    Unknown samples before the guard  Unknown samples with the guard
+==============================  ================================  ==============================
+``core_early``, all X, RTL      20 of 3,253                       0 of 3,253
+``ring_late``, all X, RTL       238 of 3,466                      209 of 3,466
+``ring_late``, all X, netlist   not run                           209 of 3,466
+``ring_late``, random, netlist  not run                           0 of 3,466 (three seeds)
+==============================  ================================  ==============================
+
+The ``ring_late`` order from an all-X start fails and is a listed miss
+(``make xcheck-rtl XCHECK_ORDERS=ring_late`` shows it). The unreset ring's
+request and the core's acknowledge are both unknown, and neither can reset
+the other, so the core's write register stays unknown until the ring reset.
+On the netlist that unknown write also reaches the core's state behind the
+crossing, and the report of the later run is partly unknown
+(``0013xX0010xxxxxx``). In silicon an unreset request can only fall, since it
+rises only on ring bytes, and the core writes only on a rising edge, so
+nothing crosses. The random starts show this for three seeds and do not prove
+it. Seeds 1 and 3 start with the ring's request high, but the core
+acknowledges it within two ``ring_clk`` cycles, before its own reset begins,
+so no run leaves reset with a stale request still high. The control outputs
+stay known in this order from every start.
