@@ -44,3 +44,89 @@ views-write:
 	  python3 scripts/views/derate_arcs.py $(VIEWS_DIR)/$(DESIGN_NAME)_$(call lower,$(corner)).lib \
 	    $(VIEWS_DIR)/logs/model_func.sdc || { tail $(VIEWS_DIR)/logs/$(corner).log; exit 1; };)
 	ls -l $(VIEWS_DIR)
+
+# ---------------------------------------------------------------------------------------------------
+# The views check: timing models against flat timing of the routed database, the LEF against the DEF,
+# the netlist against the sign-off run and the RTL, and the SDC in a fresh timer session
+
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)_check
+VIEWS_CHECK_CORNERS = SS FF
+VIEWS_TIMER = $(call tool_path,sta) -no_init -no_splash -exit
+VIEWS_CHECK_ARGUMENTS = --config $(CONFIG) --flow $(FLOW_BUILD) --model-sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
+  --clock-port clk=clk --clock-port ring_clk=ring_clk \
+  $(foreach corner,$(VIEWS_CHECK_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(call lower,$(corner)).lib) \
+  --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --def $(FINAL_DEF) --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds \
+  --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --signed-netlist $(VIEWS_SIGNOFF)/layout/final.v \
+  --signed-def $(VIEWS_SIGNOFF)/layout/final.def --equivalence $(VIEWS_EQUIV_DIR)/status
+
+# Each port is timed twice at each corner: behind the SDC's driving cells, and then with ramps of the
+# slews that those gave, which is the boundary that the timing model assumes.
+views-check:
+	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
+	$(MAKE) --no-print-directory views-equivalence || echo "views-check: the equivalence run failed, see $(VIEWS_EQUIV_DIR)"
+	python3 scripts/views/measure_sdc.py $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_CHECK_DIR)/driver.sdc
+	$(foreach corner,$(VIEWS_CHECK_CORNERS),PORT_LIBS="$(call corner_libs,$(corner))" PORT_ODB=$(VIEWS_ODB) \
+	  PORT_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(call lower,$(corner)).spef PORT_SDC=$(VIEWS_CHECK_DIR)/driver.sdc \
+	  PORT_REPORT=$(VIEWS_CHECK_DIR)/driver_$(corner).txt \
+	  $(LAYOUT_SCRIPT) scripts/views/port_timing.tcl > $(VIEWS_CHECK_DIR)/driver_$(corner).log 2>&1 && \
+	python3 scripts/views/measure_sdc.py $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_CHECK_DIR)/ramp_$(corner).sdc \
+	  --ramps $(VIEWS_CHECK_DIR)/driver_$(corner).txt && \
+	PORT_LIBS="$(call corner_libs,$(corner))" PORT_ODB=$(VIEWS_ODB) \
+	  PORT_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(call lower,$(corner)).spef PORT_SDC=$(VIEWS_CHECK_DIR)/ramp_$(corner).sdc \
+	  PORT_REPORT=$(VIEWS_CHECK_DIR)/ports_$(corner).txt \
+	  $(LAYOUT_SCRIPT) scripts/views/port_timing.tcl > $(VIEWS_CHECK_DIR)/ports_$(corner).log 2>&1 || \
+	  { tail $(VIEWS_CHECK_DIR)/*_$(corner).log; exit 1; };)
+	$(MAKE) --no-print-directory views-sdc-sessions VIEWS_SDC_DIR=$(VIEWS_CHECK_DIR) VIEWS_SDC_UNDER=$(VIEWS_DIR)
+	python3 scripts/views/check_views.py $(VIEWS_CHECK_ARGUMENTS) --table $(VIEWS_CHECK_DIR)/arcs.tsv \
+	  $(foreach corner,$(VIEWS_CHECK_CORNERS),--ports $(corner)=$(VIEWS_CHECK_DIR)/ports_$(corner).txt \
+	    --driver-ports $(corner)=$(VIEWS_CHECK_DIR)/driver_$(corner).txt) \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),--sdc-log $(VIEWS_CHECK_DIR)/$(mode)_$(corner).log)) \
+	  | tee $(VIEWS_CHECK_DIR)/views_check.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Each mode's SDC at each corner in a fresh session of its own, three at a time
+VIEWS_SDC_DIR ?= $(VIEWS_CHECK_DIR)
+VIEWS_SDC_UNDER ?= $(VIEWS_DIR)
+VIEWS_SDC_SESSIONS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_SDC_DIR)/$(mode)_$(corner).log))
+
+# Equivalence of the handed-off netlist, its scan outputs taken off, with the RTL. The checker refuses
+# paths through links and inputs in its working folder, so it runs in the real folder with its inputs
+# one level below, and its status names the netlist that it proved.
+VIEWS_EQUIV_DIR ?= $(VIEWS_DIR)_equivalence
+
+.PHONY: views-equivalence
+views-equivalence:
+	rm -rf $(VIEWS_EQUIV_DIR) && mkdir -p $(VIEWS_EQUIV_DIR)/in
+	$(EQUIV_REFERENCE) --top $(DESIGN_NAME) $(addprefix --lib ,$(SYNTH_LIB_FILES) $(SYNTH_MACRO_LIB_FILES)) \
+	  $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out \
+	  --findings $(VIEWS_EQUIV_DIR)/in/ref.findings -o $(VIEWS_EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	python3 scripts/views/drop_ports.py --port scan_out $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/hints $(VIEWS_EQUIV_DIR)/in/hints
+	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(NUM_CORES)|' \
+	  -e "s|@LIBS@|$(call quoted_list,$(SYNTH_LIB_FILES) $(SYNTH_MACRO_LIB_FILES))|" \
+	  $(EQUIV_JOB) > $(VIEWS_EQUIV_DIR)/job.yaml
+	@cd $$(realpath $(VIEWS_EQUIV_DIR)) && $(EQUIV_CHECK) job.yaml > run.log 2>&1; status=$$?; cd $(CURDIR); \
+	tail -5 $(VIEWS_EQUIV_DIR)/run.log; \
+	echo "exit $$status netlist $$(sha256sum < $(VIEWS_DIR)/$(DESIGN_NAME).v | cut -d' ' -f1)" > $(VIEWS_EQUIV_DIR)/status; \
+	cat $(VIEWS_EQUIV_DIR)/status; test $$status -eq 0
+
+.PHONY: views-sdc-sessions
+views-sdc-sessions:
+	$(MAKE) --no-print-directory -j 3 $(VIEWS_SDC_SESSIONS)
+
+$(VIEWS_SDC_DIR)/%.log:
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); lower=$$(echo $$corner | tr A-Z a-z); \
+	libs="$(call corner_libs,SS)"; libs=$${libs//_SS_/_$${corner}_}; \
+	VIEWS_LIBS="$$libs" VIEWS_NETLIST=$(VIEWS_SDC_UNDER)/$(DESIGN_NAME).v VIEWS_TOP=$(DESIGN_NAME) \
+	VIEWS_SPEF=$(VIEWS_SDC_UNDER)/$(DESIGN_NAME)_$$lower.spef VIEWS_SDC=$(VIEWS_SDC_UNDER)/$(DESIGN_NAME)_$$mode.sdc \
+	$(VIEWS_TIMER) scripts/views/read_sdc.tcl > $@ 2>&1; true
+
+# The check must fail a raised Liberty arc, a LEF pin on the wrong edge, an edited netlist, an SDC with
+# an unknown port and an output without delay, and a missing report, each for its own reason. It
+# damages copies of the views of the last views-check run.
+VIEWS_SELFTEST_DIR ?= $(VIEWS_DIR)_selftest
+
+views-check-selftest:
+	python3 scripts/views/selftest.py --views $(VIEWS_DIR) --check-dir $(VIEWS_CHECK_DIR) --out $(VIEWS_SELFTEST_DIR) \
+	  --def $(FINAL_DEF) --config $(CONFIG) --flow $(FLOW_BUILD) --signed-netlist $(VIEWS_SIGNOFF)/layout/final.v \
+	  --signed-def $(VIEWS_SIGNOFF)/layout/final.def --equivalence $(VIEWS_EQUIV_DIR)/status \
+	  --timer "$(VIEWS_TIMER)" --timer-libs "$(call corner_libs,SS)"
