@@ -33,6 +33,57 @@ if {![dict size $references]} {
   error "no port delay of $::env(HANDOFF_MODE_SDC) has a reference pin: the clock tree was not seen"
 }
 
+# A clock gate whose test enable is held at 1 passes no clock edge in OpenSTA, which then leaves every
+# register behind it unclocked. Such a hold on a port moves to the other pins that the port's buffer tree
+# reaches, and the gates' pins get a false path from the port in its place, which times the same paths.
+proc matches {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tree_leaves {net value} {
+  set leaves {}
+  set queue [list [list $net $value]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net value
+    set queue [lrange $queue 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set passes [matches $::env(HANDOFF_BUFFERS) $master]
+      set inverts [matches $::env(HANDOFF_INVERTERS) $master]
+      if {$passes || $inverts} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        lappend queue [list [get_nets -of_objects $output] [expr {$inverts ? 1 - $value : $value}]]
+      } else {
+        lappend leaves [list $pin $value [matches $::env(HANDOFF_CLOCK_GATES) $master]]
+      }
+    }
+  }
+  return $leaves
+}
+
+set moved {}
+foreach {line value port} [regexp -all -inline -line {^set_case_analysis (1) \[get_ports \{(\S+)\}\]$} $text] {
+  set gates {}
+  set others {}
+  foreach leaf [tree_leaves [get_nets -of_objects [get_ports $port]] $value] {
+    lassign $leaf pin pin_value gate
+    if {$gate && $pin_value == 1} {
+      lappend gates [get_full_name $pin]
+    } else {
+      lappend others [list $pin_value [get_full_name $pin]]
+    }
+  }
+  if {[llength $gates]} {
+    dict set moved $line [list $port $gates $others]
+  }
+}
+
 proc pin_arrival {pin corner} {
   with_output_to_variable report {report_arrival -scene $corner -digits 4 [get_pins $pin]}
   set clock_times {}
@@ -58,11 +109,28 @@ dict for {clock pin} $references {
     puts $out [format "#     %s: mean %.2f ps, reference pin %.2f ps" $corner $mean $arrival]
   }
 }
+dict for {line held} $moved {
+  lassign $held port gates others
+  puts $out "# $port keeps its case analysis on the [llength $others] pins that it reaches through buffers, but not on"
+  puts $out "# the test enables of [llength $gates] clock gates, which get a false path from $port instead, because"
+  puts $out "# OpenSTA passes no clock through a gate whose test enable is held at 1."
+}
 puts $out ""
 
 # The driving cell is named without its library, which differs by corner, so the file reads at each one.
 foreach line [split $text "\n"] {
   if {[string match "# generated-by:*" $line] || [string match "# libraries:*" $line]} {
+    continue
+  }
+  if {[dict exists $moved $line]} {
+    lassign [dict get $moved $line] port gates others
+    foreach leaf $others {
+      lassign $leaf pin_value pin
+      puts $out "set_case_analysis $pin_value \[get_pins {$pin}\]"
+    }
+    foreach pin $gates {
+      puts $out "set_false_path -from \[get_ports {$port}\] -to \[get_pins {$pin}\]"
+    }
     continue
   }
   regsub {^set_driving_cell -library \S+ } $line {set_driving_cell } line
