@@ -96,7 +96,9 @@ eco final`), runs the whole sign-off run and then the project's own checks
 (`check-figures`, `scan-shift`, `xcheck`, `power-ratios`); it took about an
 hour on 15 cores (runs/r14, r15).
 `make views` writes the hand-off views (GDS, abstract LEF, Liberty at SS,
-TT and FF, netlist, SPEF and both modes' SDC) to `build/flow/views/`.
+TT and FF, netlist, SPEF and both modes' SDC) to `build/flow/views/` from
+the final layout and its sign-off run, and `make views-check` holds them to
+that layout (doc/verification.rst, Hand-off views).
 `make sincos` regenerates the derotator's tables. Outputs go to `build/`,
 which may be a link to a cache folder and is never committed.
 
