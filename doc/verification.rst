@@ -288,13 +288,17 @@ Open and not checked:
   and ``[7]``, whose nets run far inside the block. The model is smaller than
   flat timing by up to 3.3 ps at SS and 2.3 ps at FF, also at the table's own
   points, so the parent would see these inputs 3.3 ps more optimistic than
-  the block is. Hold matches. The cause in the model writer was not found.
+  the block is. The two agree at an input slew of 0, and the model's setup
+  then grows more slowly with the slew: on ``scan_in[7]`` at SS by 0.19 ps
+  per ps against 0.26 in flat timing, up to 40 ps. Hold matches. The cause in
+  the model writer was not found.
 * The tolerance is wide where the model's load axis is sparse: up to 7.4 ps on
   the late arc of ``scan_out[1]`` at SS, whose difference is 0.29 ps. An
   error in the model smaller than that would pass there.
 * The TT model, the clock pins' tree and pulse-width arcs and the model of
-  shift mode (none is written) are not compared. The reset inputs are
-  compared as recovery arcs, not against their one-period bound.
+  shift mode (none is written) are not compared, and ``scan_en`` and
+  ``scan_mode``, which the functional mode holds, have no arcs. The reset
+  inputs are compared as recovery arcs, not against their one-period bound.
 * The worst hold slack at SS is 0.5 ps lower in a fresh OpenSTA session than
   in the sign-off run, on the same path inside the block, where the data
   arrives 0.6 ps earlier. The cause was not looked for.
