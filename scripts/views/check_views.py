@@ -9,7 +9,7 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from liberty import LibertyError, arcs, time_unit  # noqa: E402
+from liberty import arcs, time_unit  # noqa: E402
 
 PARTS = ("timing", "lef", "netlist", "sdc")
 
@@ -102,7 +102,7 @@ def find_point(points, name, required=True):
 
 
 def read_ports(path, clock_ports):
-    """{(port, clock, side, edge): (value, clock slew, port slew)} from the flat report."""
+    """{(port, clock, kind, edge): (value, clock slew, port slew)} from the flat report."""
     text = open(path).read()
     if not text.rstrip().endswith("=== end"):
         raise ValueError(f"{path} ends early")
@@ -179,7 +179,7 @@ def check_timing(checks, corner, liberty_path, report_path, sdc_path, clock_port
                 raise ValueError(f"the handed-off SDC sets no load on {port}")
             # The model's load axis starts at the port's own capacitance, which stands in every lookup
             point["total_output_net_capacitance"] = capacitance[port] + loads[port]
-        expected, interpolation = model[key].lookup({key: item for key, item in point.items() if item is not None})
+        expected, interpolation = model[key].lookup({name: item for name, item in point.items() if item is not None})
         tolerance = LIBERTY_ROUNDING + REPORT_ROUNDING + interpolation
         widest = max(widest, tolerance)
         difference = expected - value
