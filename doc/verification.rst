@@ -244,10 +244,11 @@ The driving cell against a ramp of the same slew is reported for the record
 and is not part of the tolerance, since the parent's timer computes its own
 driver into the model's pin capacitance.
 
-The check was run on the layout of r15 as rebuilt by ``make signoff`` from
-a clean checkout, with its sign-off run (``make views-write`` and
-``make views-check`` with ``FLOW_BUILD`` and ``VIEWS_SIGNOFF`` set to that
-build). Each model has 610 arcs, and flat timing finds the same 610.
+The check was run on the layout that ``make signoff`` built from a clean
+checkout of commit 668bd8d, the r15 design, and on that run's sign-off
+results (``make views-write`` and ``make views-check`` with ``FLOW_BUILD``
+and ``VIEWS_SIGNOFF`` set to that build). Each model has 610 arcs, and flat
+timing finds the same 610.
 
 ==========  =======  ============  ==============  ==========================  ==============
 Corner      Kind     Arcs          Outside         Largest difference (ps)     Tolerance (ps)
