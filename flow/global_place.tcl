@@ -1,6 +1,7 @@
 # After global placement: the checks that stop the flow, then timing and the DEF
 
 source $::env(FLOW_DIR)/place_report.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 file mkdir $::env(FLOW_REPORTS)
 set block [ord::get_db_block]
 
