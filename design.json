@@ -63,9 +63,9 @@
       "+test=peak_offsets",
       "+test=alternate",
       "+test=backpressure",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring_config",
+      "+test=core_reset +seed=2",
+      "+test=ring_reset +seed=3",
+      "+test=ring_config +seed=4",
       "+test=edges",
       "+test=abort",
       "+test=commands"

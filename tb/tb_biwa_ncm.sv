@@ -69,7 +69,10 @@ module tb_biwa_ncm;
   real ring_period;
   real ring_low;
   real ring_high;
+  real ring_phase;
   int ring_frame_cycles;
+  int seed;
+  bit core_first;
   int errors;
   int ready_mode;
   bit [31:0] ready_state;
@@ -1582,15 +1585,26 @@ module tb_biwa_ncm;
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", clock_period))
       clock_period = 0.941;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 0;
+    core_first = $test$plusargs("power_up=core_first");
 
-    // The ring runs at its 10 ns in the workload and faster elsewhere, never a multiple of clk
-    if (test_name == "workload") begin
-      ring_period = 10.0;
-      ring_frame_cycles = 8;
-    end else begin
-      ring_period = 2.3;
-      ring_frame_cycles = 20;
-    end
+    // Ring at its own 10 ns where crossings, resets and writes during runs are checked, and at 2.3 ns, never a
+    // multiple of clk, where the ring only loads the configuration. The seed sets the ring's phase against clk.
+    case (test_name)
+      "workload", "ring_config", "ring_reset", "core_reset": begin
+        ring_period = 10.0;
+        ring_frame_cycles = 8;
+      end
+      default: begin
+        ring_period = 2.3;
+        ring_frame_cycles = 20;
+      end
+    endcase
+    if (seed == 0)
+      ring_phase = 1.3;
+    else
+      ring_phase = 0.05 + real'(mix(32'(seed) ^ 32'hA5A5_0F0F) % 9900) / 1000.0;
 
     // Half periods in whole picoseconds, so 0.941 ns stays 0.941 ns. The monitors sample 5 ps before each
     // rising edge, which keeps them clear of zero-delay flops in gate-level runs.
@@ -1609,7 +1623,7 @@ module tb_biwa_ncm;
         clk = 1'b0;
       end
       begin
-        #1.3;
+        #(ring_phase);
         forever begin
           #(ring_low - 0.005);
           ring_monitor();
@@ -1627,8 +1641,8 @@ module tb_biwa_ncm;
       end
     join_none
 
-    $display("tb_biwa_ncm: test %s, N = %0d, clk %0.3f ns, ring_clk %0.1f ns", test_name, LANES, clock_period,
-             ring_period);
+    $display("tb_biwa_ncm: test %s, N = %0d, clk %0.3f ns, ring_clk %0.1f ns, seed %0d, ring phase %0.3f ns",
+             test_name, LANES, clock_period, ring_period, seed, ring_phase);
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();
