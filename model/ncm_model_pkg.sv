@@ -470,6 +470,21 @@ package ncm_model_pkg;
     end
   endfunction
 
+  // The run's results had one replica word already held its new value, for a write that races the passes
+  function automatic void run_results_with_word(int lanes, bit sss, bit [5:0] address, bit [255:0] word,
+                                                ref beam_result_t results [$]);
+    bit [255:0] kept = sss ? sss_memory[address] : pss_memory[address];
+    if (sss)
+      sss_memory[address] = word;
+    else
+      pss_memory[address] = word;
+    run_results(lanes, results);
+    if (sss)
+      sss_memory[address] = kept;
+    else
+      pss_memory[address] = kept;
+  endfunction
+
   function automatic void commit(beam_result_t result);
     contexts[result.beam] = result.updated;
   endfunction

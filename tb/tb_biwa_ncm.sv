@@ -73,6 +73,7 @@ module tb_biwa_ncm;
   int ring_frame_cycles;
   int seed;
   bit core_first;
+  bit ring_junk;
   int errors;
   int ready_mode;
   bit [31:0] ready_state;
@@ -130,6 +131,31 @@ module tb_biwa_ncm;
   int status_replies;
   int writes_applied;
   int writes_dropped;
+
+  // Order-free outcomes: a configuration write racing a RUN, a replica word rewritten under a run's passes
+  localparam int ORDER_FIXED = 0;
+  localparam int ORDER_RUN = 1;
+  localparam int ORDER_BEAM = 2;
+  localparam int CHOICE_OPEN = 0;
+  localparam int CHOICE_FIRST = 1;
+  localparam int CHOICE_OTHER = 2;
+  localparam real WRITE_LATENCY_NS = 40.0;
+  real config_write_time;
+  config_t config_before_write;
+  real run_take_time;
+  bit run_order_free;
+  config_t run_other_config;
+  int run_choice;
+  beam_result_t expected_other [$];
+  int expected_order [$];
+  bit word_race_armed;
+  bit word_race_sss;
+  bit [5:0] word_race_address;
+  bit [255:0] word_race_word;
+  int word_race_differing;
+  int beams_old_word;
+  int beams_new_word;
+  int beams_either_word;
 
   // Stimulus
   byte stimulus_i [SAMPLES];
@@ -240,10 +266,40 @@ module tb_biwa_ncm;
   endfunction
 
   task automatic compute_run();
+    beam_result_t others [$];
     for (int b = 0; b < BEAMS; b++)
       run_start_contexts[b] = contexts[b];
     run_results(LANES, expected);
     run_waiting = 0;
+
+    // Other outcome the interface allows
+    expected_other = expected;
+    expected_order.delete();
+    foreach (expected[i])
+      expected_order.push_back(ORDER_FIXED);
+    if (run_order_free && word_race_armed)
+      fail("a configuration write and a replica word both race this run, which the bench cannot judge");
+    if (run_order_free) begin
+      config_t used = run_config;
+      run_config = run_other_config;
+      run_results(LANES, others);
+      run_config = used;
+      foreach (others[i]) begin
+        expected_other[i] = others[i];
+        expected_order[i] = ORDER_RUN;
+      end
+    end else if (word_race_armed) begin
+      run_results_with_word(LANES, word_race_sss, word_race_address, word_race_word, others);
+      word_race_differing = 0;
+      foreach (others[i])
+        if (int'(others[i].beam) / 4 == int'(word_race_address) / 2) begin
+          expected_other[i] = others[i];
+          expected_order[i] = ORDER_BEAM;
+          if (others[i].report !== expected[i].report)
+            word_race_differing++;
+        end
+      word_race_armed = 0;
+    end
     if (expected.size() == 0) begin
       run_active = 0;
       run_end_edge = core_edge;
@@ -255,6 +311,10 @@ module tb_biwa_ncm;
     run_active = 1;
     run_count++;
     run_take_edge = core_edge;
+    run_take_time = $realtime;
+    run_order_free = $realtime - config_write_time <= WRITE_LATENCY_NS && config_before_write != run_config;
+    run_other_config = config_before_write;
+    run_choice = CHOICE_OPEN;
     run_abortable = 0;
     run_aborted_seen = 0;
     run_normal_reports = 0;
@@ -272,6 +332,8 @@ module tb_biwa_ncm;
     run_active = 0;
     run_waiting = 0;
     expected.delete();
+    expected_other.delete();
+    expected_order.delete();
     report_held = 0;
     front_seen = 0;
     run_end_edge = -1000;
@@ -323,16 +385,34 @@ module tb_biwa_ncm;
 
   task automatic take_report();
     beam_result_t result = expected.pop_front();
+    beam_result_t other = expected_other.pop_front();
+    int order = expected_order.pop_front();
     bit [63:0] aborted = aborted_report(result.beam);
     int index = run_take_edges.size();
+    bit first_fits = rpt_data === result.report && !(order == ORDER_RUN && run_choice == CHOICE_OTHER);
+    bit other_fits = order != ORDER_FIXED && rpt_data === other.report && !(order == ORDER_RUN && run_choice == CHOICE_FIRST);
 
     if (run_aborted_seen) begin
       if (rpt_data !== aborted)
         fail($sformatf("report %0d after an aborted one: expected %s, seen %s", index, describe_report(aborted),
                        describe_report(rpt_data)));
       run_aborted_reports++;
-    end else if (rpt_data === result.report) begin
-      commit(result);
+    end else if (first_fits || other_fits) begin
+      // A report that fits both outcomes commits the first; the tests seed such beams again before reuse.
+      if (first_fits)
+        commit(result);
+      else
+        commit(other);
+      if (order == ORDER_RUN && first_fits != other_fits)
+        run_choice = first_fits ? CHOICE_FIRST : CHOICE_OTHER;
+      if (order == ORDER_BEAM) begin
+        if (first_fits && other_fits)
+          beams_either_word++;
+        else if (first_fits)
+          beams_old_word++;
+        else
+          beams_new_word++;
+      end
       run_normal_reports++;
       if (index >= 2 && front_valid_edge < run_take_edges[index - 2] + MIN_PASS)
         fail($sformatf("report %0d ready %0d cycles after slot release, passes cannot have run", index,
@@ -452,6 +532,12 @@ module tb_biwa_ncm;
       writes_dropped++;
       return;
     end
+    if (address < REG_RSEL) begin
+      if ($realtime - config_write_time <= WRITE_LATENCY_NS)
+        fail("two configuration writes within 40 ns, the bench models one open write");
+      config_before_write = staged;
+      config_write_time = $realtime;
+    end
     register_write(address, data);
     writes_applied++;
   endtask
@@ -521,7 +607,7 @@ module tb_biwa_ncm;
       ring_position = 0;
       overrun_expected = 0;
       last_write_edge = -1000;
-    end else if (ring_in_valid === 1'b1) begin
+    end else if (ring_in_valid === 1'b1 && ring_entry_edge != NEVER) begin
       take_ring_byte(ring_in);
     end
   endtask
@@ -702,6 +788,35 @@ module tb_biwa_ncm;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     ring_exit_edge = ring_edge + 1;
+  endtask
+
+  // The core leaves reset while the ring still holds its power-up state, and the ring reset comes later with the
+  // core running. With +ring_junk, which the interface does not allow, bytes shaped as RDATA and RSEL writes to
+  // this node reach the unreset ring meanwhile, so a core that takes a write from it fails the run. A fifth byte
+  // after each frame moves the node's byte count by one, so two of the eight frames line up with it from any
+  // start state. The monitor ignores these bytes.
+  task automatic power_up_core_first();
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    core_exit_edge = core_edge + 1;
+    while (!core_armed)
+      @(negedge clk);
+    for (int k = 0; k < (ring_junk ? 8 : 0); k++) begin
+      ring_frame(8'h00, {1'b0, k[0] ? REG_RSEL : REG_RDATA}, k[0] ? 8'h05 : 8'(next_junk()), 0, 1);
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in = 8'hFF;
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      repeat (3) @(negedge ring_clk);
+    end
+    repeat (20) @(negedge ring_clk);
+    ring_reset_begin();
+    repeat (4) @(negedge ring_clk);
+    ring_reset_end();
+    while (!ring_armed)
+      @(negedge clk);
+    wait_cycles(2);
   endtask
 
   // The ring's crossing request is undefined until the ring registers take their reset at edge e_a + 2,
@@ -1119,15 +1234,20 @@ module tb_biwa_ncm;
   // Ring reset alone, in mid-frame and during a run
   task automatic test_ring_reset();
     bit [31:0] seeds [$];
-    bit [31:0] words [$];
     int slots [$] = '{6};
-    config_t alternative;
 
     make_noise(12, 9);
     for (int b = 24; b < 28; b++)
       place_beam(seeds, b, 0, 2000 + 3000 * (b - 24), 3 - 2 * (b - 24), 24'(b * 500000), 2000 * (b - 24) - 3000, 34,
                  548);
     bring_up(slots, seeds, 16'd9000, 4'd2, 4'd1);
+    ring_reset_cases();
+  endtask
+
+  // Cell 6 with beams 24 to 27 planted and GAINS at Kt 2, Kf 1
+  task automatic ring_reset_cases();
+    bit [31:0] words [$];
+    config_t alternative;
 
     // Overrun, cleared later by the ring reset
     ring_frame(8'h00, {1'b0, REG_GAINS}, 8'h12, 0, 1);
@@ -1181,6 +1301,48 @@ module tb_biwa_ncm;
     alternative.timing_shift = 4'd2;
     alternative.frequency_shift = 4'd1;
     expect_sensitive(alternative, "GAINS written right after the ring reset");
+  endtask
+
+  // Power-up with the core first, then a short workload on slots 0 and 1 and every ring_reset case on slot 6.
+  // Slot 0's PSS half is loaded without RSEL, so a stray RDATA or RSEL write from the unreset ring shows.
+  task automatic test_power_up();
+    bit [31:0] seeds [$];
+    bit [31:0] cells [$];
+
+    make_noise(12, 9);
+    for (int b = 24; b < 28; b++)
+      place_beam(seeds, b, 0, 2000 + 3000 * (b - 24), 3 - 2 * (b - 24), 24'(b * 500000), 2000 * (b - 24) - 3000, 34,
+                 548);
+    for (int b = 0; b < 6; b++)
+      place_beam(seeds, b, 0, 3500 + 2100 * b, 5 - 2 * b, 24'(b * 700000), 2500 - 1000 * b, 34, 548);
+    power_up_core_first();
+    fork
+      begin
+        write_config(4'd2, 4'd1, 16'd9000, 10'd548);
+        for (int k = 0; k < 2; k++)
+          write_coef(k, 16'(int'(32768.0 * 2.0 ** (-real'(k) / 4.0))));
+        for (int half = 0; half < 2; half++) begin
+          bit [255:0] word = replica_word(0, 0, half, 0);
+          for (int b = 0; b < 32; b++)
+            ring_write(REG_RDATA, word[8 * b +: 8]);
+        end
+        write_replica_half(0, 1, 0);
+        load_replica(1, 0);
+        load_replica(6, 0);
+      end
+      begin
+        send_words(seeds);
+        capture_snapshot();
+      end
+    join
+    ring_settle();
+    expect_status(8'h02, 8'hFF, "after power-up with the core first");
+
+    cells.push_back(cell_word(0, 4'b1111, 0, 16, 2, 0));
+    cells.push_back(cell_word(1, 4'b0011, 0, LANES, 4, 1));
+    run_cells(cells, 20000);
+    expect_reports(6, "power_up, first run");
+    ring_reset_cases();
   endtask
 
   // Configuration over the ring, during runs too
@@ -1292,6 +1454,124 @@ module tb_biwa_ncm;
     alternative = run_config;
     alternative.coef[2][7:0] = 8'h40;
     expect_sensitive(alternative, "COEF 2 low byte before the overrun");
+
+    // Order free: replica words of a cell in use, then GAINS against RUN
+    race_replica_word(0, 1, 2, "ring_config, PSS word written under the passes");
+    race_replica_word(1, 0, 2, "ring_config, SSS word written under the passes");
+    cells.delete();
+    for (int b = 4; b < 8; b++)
+      seed_words(cells, b, 18'(16 * (5000 + 1000 * b) + b), 24'(b * 150000));
+    cells.push_back(cell_word(1, 4'b1111, 0, LANES, 4, 15));
+    run_cells(cells, 20000);
+    expect_reports(4, "ring_config, run after the replica words");
+    race_config_write();
+  endtask
+
+  // Order-free cases
+
+  // A replica word of a slot written through the ring up to its last byte
+  task automatic replica_word_but_last(int slot, bit sss, int half, int generation);
+    bit [255:0] word = replica_word(slot, sss, half, generation);
+    ring_write(REG_RSEL, {sss, 1'(next_junk()), 6'(2 * slot + half)});
+    for (int b = 0; b < 31; b++)
+      ring_write(REG_RDATA, word[8 * b +: 8]);
+  endtask
+
+  // A word of slot 1 completes while the run streams cell 1's four one-pass beams, between cells 0 and 5. Each
+  // beam of cell 1 may report with the old or the new word, every other beam must match the model exactly.
+  task automatic race_replica_word(bit sss, int half, int generation, string where);
+    bit [31:0] words [$];
+    bit [255:0] word = replica_word(1, sss, half, generation);
+    int old_before = beams_old_word;
+    int new_before = beams_new_word;
+    int either_before = beams_either_word;
+    int delay;
+
+    seed_words(words, 4, 18'(16 * 6003 + 4), 24'h020000);
+    seed_words(words, 5, 18'(16 * 7998 + 5), 24'hFE0000);
+    seed_words(words, 6, 18'(16 * 9500 + 6), 24'h040000);
+    seed_words(words, 7, 18'(16 * 12500 + 7), 24'hFC0000);
+    words.push_back(cell_word(0, 4'b0011, 0, 16, 2, 2));
+    words.push_back(cell_word(1, 4'b1111, 0, LANES, 4, 15));
+    words.push_back(cell_word(5, 4'b0001, 0, LANES, 4, 15));
+    send_words(words);
+    replica_word_but_last(1, sss, half, generation);
+
+    word_race_sss = sss;
+    word_race_address = 6'(2 + half);
+    word_race_word = word;
+    word_race_armed = 1;
+    send_word(run_word());
+
+    // Cell 0's two beams take 2 x 542 cycles, cell 1's four take 4 x 590
+    delay = 2 * 542 + 40 + int'(mix(32'(seed * 16 + 2 * int'(sss) + half)) % (4 * 590 - 80));
+    wait_cycles(delay);
+    ring_write(REG_RDATA, word[248 +: 8]);
+    if (!run_active)
+      fail($sformatf("%s: the run ended before the word was written", where));
+    wait_run_end(20000);
+    wait_cycles(12);
+    expect_reports(7, where);
+    $display("tb_biwa_ncm: %s, word completed %0d cycles after RUN: cell 1 beams with the old word %0d, new %0d, either %0d",
+             where, delay, beams_old_word - old_before, beams_new_word - new_before, beams_either_word - either_before);
+    if (word_race_differing == 0)
+      fail($sformatf("%s: old and new word give the same reports, so the case is not checked", where));
+  endtask
+
+  // GAINS against a RUN taken from 8 ns before the frame's last byte to 7 ns past the 40 ns in which the write
+  // reaches the core, most of the steps in the first 8 ns. A single beam with W = 1 and a timing error of
+  // -13/16 sample shows which Kt the run used.
+  task automatic race_config_write();
+    int early = 0;
+    int late = 0;
+    int took = 0;
+    int missed = 0;
+
+    for (int step = 0; step < 16; step++) begin
+      bit [31:0] words [$];
+      real offset = ((step < 2) ? -8.0 + 4.0 * step : (step < 13) ? 0.8 * (step - 2) : 20.0 + 12.0 * (step - 13))
+                    + real'(mix(32'(seed * 64 + step)) % 800) / 1000.0;
+      real distance;
+      bit with_write;
+      bit without_write;
+
+      seed_words(words, 0, 18'(16 * 1003 + 13), 24'h000100);
+      words.push_back(cell_word(0, 4'b0001, 0, 1, 1, 2));
+      send_words(words);
+      fork
+        ring_write(REG_GAINS, (step % 2 == 0) ? 8'h13 : 8'h31);
+        begin
+          bit [31:0] run_words [$];
+          run_words.push_back(run_word());
+          @(negedge ring_clk);
+          #(3.0 * ring_period + ring_low + offset - clock_period);
+          @(negedge clk);
+          send_words_now(run_words);
+        end
+      join
+      wait_run_end(5000);
+      wait_cycles(12);
+      expect_reports(1, $sformatf("ring_config, RUN %0.1f ns from a GAINS write", offset));
+
+      distance = run_take_time - config_write_time;
+      with_write = !differs_with(staged);
+      without_write = !differs_with(config_before_write);
+      if (with_write == without_write)
+        fail($sformatf("RUN %0.3f ns after a GAINS write: the report fits %s", distance,
+                       with_write ? "both settings" : "neither setting"));
+      if (distance < 0.0)
+        early++;
+      else if (distance > WRITE_LATENCY_NS)
+        late++;
+      else if (with_write)
+        took++;
+      else
+        missed++;
+    end
+    $display("tb_biwa_ncm: ring_config, RUN against a GAINS write: %0d before the last byte, %0d past 40 ns, %0d in between with the write, %0d without",
+             early, late, took, missed);
+    if (early == 0 || late == 0)
+      fail("the RUN sweep did not reach both sides of the 40 ns window");
   endtask
 
   // Windows past either end of the snapshot
@@ -1508,10 +1788,14 @@ module tb_biwa_ncm;
   // Start
 
   initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    core_first = test_name == "power_up";
+    ring_junk = $test$plusargs("ring_junk");
     clk = 1'b0;
     ring_clk = 1'b0;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     dfe_valid = 1'b0;
     dfe_first = 1'b0;
     dfe_i = '0;
@@ -1559,7 +1843,7 @@ module tb_biwa_ncm;
     reports_taken = 0;
     unexpected_reports = 0;
     ring_edge = 0;
-    ring_entry_edge = 1;
+    ring_entry_edge = core_first ? NEVER : 1;
     ring_exit_edge = NEVER;
     ring_armed = 0;
     ring_position = 0;
@@ -1577,22 +1861,35 @@ module tb_biwa_ncm;
     status_replies = 0;
     writes_applied = 0;
     writes_dropped = 0;
+    config_write_time = -1000.0;
+    config_before_write = '0;
+    run_take_time = 0.0;
+    run_order_free = 0;
+    run_other_config = '0;
+    run_choice = CHOICE_OPEN;
+    expected_other.delete();
+    expected_order.delete();
+    word_race_armed = 0;
+    word_race_sss = 0;
+    word_race_address = '0;
+    word_race_word = '0;
+    word_race_differing = 0;
+    beams_old_word = 0;
+    beams_new_word = 0;
+    beams_either_word = 0;
     init();
     for (int c = 0; c < BEAMS; c++)
       contexts[c] = '0;
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
     if (!$value$plusargs("period_ns=%f", clock_period))
       clock_period = 0.941;
     if (!$value$plusargs("seed=%d", seed))
       seed = 0;
-    core_first = $test$plusargs("power_up=core_first");
 
     // Ring at its own 10 ns where crossings, resets and writes during runs are checked, and at 2.3 ns, never a
     // multiple of clk, where the ring only loads the configuration. The seed sets the ring's phase against clk.
     case (test_name)
-      "workload", "ring_config", "ring_reset", "core_reset": begin
+      "workload", "ring_config", "ring_reset", "core_reset", "power_up": begin
         ring_period = 10.0;
         ring_frame_cycles = 8;
       end
@@ -1613,7 +1910,13 @@ module tb_biwa_ncm;
     ring_low = real'(int'(ring_period * 1000.0) / 2) / 1000.0;
     ring_high = real'(int'(ring_period * 1000.0) - int'(ring_period * 1000.0) / 2) / 1000.0;
 
+    // The resets fall before the first edge of either clock, so that e_a is edge 1 from any start state
     fork
+      begin
+        #0.2;
+        rst_n = 1'b0;
+        ring_rst_n = core_first;
+      end
       forever begin
         #(clock_low - 0.005);
         core_monitor();
@@ -1652,6 +1955,7 @@ module tb_biwa_ncm;
       "backpressure": test_backpressure();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "power_up": test_power_up();
       "ring_config": test_ring_config();
       "edges": test_edges();
       "abort": test_abort();
