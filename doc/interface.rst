@@ -166,10 +166,15 @@ Ring write and RUN at about the same time                  The order is free: th
                                                            byte at the latest).
 Window reaching past sample 0 or sample 16,383             Samples outside the snapshot read as zero.
 CELL for a cell already in the list                        The new entry replaces the old one.
-Core reset during a ring transfer                          The core keeps acknowledging; a write that reaches it in reset is
+Core reset during a ring transfer                          The core keeps acknowledging; a write that reaches it in reset, or
+                                                           at the fourth or fifth edge after the reset input rises, is
                                                            dropped, and none is repeated after the reset.
 Ring reset during a ring transfer                          The frame is lost; a write already requested may or may not reach
                                                            the core (order free), and none is repeated.
+Core out of reset before the ring has taken its reset      No write crosses while ``ring_rst_n`` is low. The core takes ring
+                                                           writes from two to three ``clk`` cycles after the fourth
+                                                           ``ring_clk`` edge after ``ring_rst_n`` rises, so a write frame
+                                                           sent from that edge on is taken.
 Core reset during a capture                                The capture ends and the snapshot-complete flag is cleared; later
                                                            samples are ignored until the next ``dfe_first``.
 Core reset during a run                                    The run and its unsent reports are lost; updates already written
@@ -184,8 +189,14 @@ Integration
 
 The macro is one flat level, ``biwa_ncm``, with its pins on the edges that
 face its neighbours: DFE on the west, the measurement controller on the east,
-the ring on the north, clock, resets and scan on the south. The scan ports are
-for the test controller; in mission mode ``scan_en`` and ``scan_mode`` must be
-tied low. The RTL ties ``scan_out`` low, while in the layout each bit is the
-last flop of its chain, so in mission mode ``scan_out`` follows that flop and
-carries no meaning.
+the ring on the north, clock, resets and scan on the south.
+
+At power-up ``rst_n`` is held low for at least six ``clk`` rising edges and
+``ring_rst_n`` for at least three ``ring_clk`` rising edges, with both clocks
+running. The two resets may be asserted and released in either order. Ring
+bytes are sent only once both domains are out of reset.
+
+The scan ports are for the test controller; in mission mode ``scan_en`` and
+``scan_mode`` must be tied low. The RTL ties ``scan_out`` low, while in the
+layout each bit is the last flop of its chain, so in mission mode ``scan_out``
+follows that flop and carries no meaning.

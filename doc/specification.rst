@@ -391,9 +391,28 @@ the interface description.
 The core side of the crossing synchronizes the request with two flops. Its
 acknowledge is a plain register without reset that follows the synchronized
 request, also during a core reset. The core performs a write only on a rising
-edge of the synchronized request and only outside reset. A write that reaches
-the core while it is in reset is therefore acknowledged and dropped, and an
-old request that is still high after a core reset is not taken as a new one.
+edge of the synchronized request, only outside reset and only while the ring
+guard is open. A write that reaches the core while it is in reset is therefore
+acknowledged and dropped, and an old request that is still high after a core
+reset is not taken as a new one.
+
+The ring guard keeps the core from taking a request that the ring registers
+have not yet reset. The ring's reset synchronizer has a third flop, the release
+flag, which its reset input clears asynchronously and which rises one
+``ring_clk`` edge after the ring's synchronous reset falls, at edge e_r + 4
+(see Reset of each domain). The core synchronizes the flag with two flops that
+core reset clears, so a core in reset or just out of it takes the ring to be in
+reset. The guard is open while the synchronized flag is high. It closes two to
+three ``clk`` cycles after ``ring_rst_n`` falls, which is known at once even
+when the ring registers are not, and it opens two to three ``clk`` cycles
+after edge e_r + 4. A write frame sent from edge e_r + 4 on raises its request
+at edge e_r + 7 at the earliest, so the guard is open before that request
+arrives and no write is lost to it.
+
+The guard was added after the RTL freeze, because the four-state check found
+a stray replica write when the core ran beside an unreset ring ("Biwa-NCM
+verification", Gate level). Until then the integrator had to hold the core in
+reset until the ring registers had taken theirs.
 
 The ring side waits for the acknowledge to fall before it raises a new
 request. A write frame that completes while the crossing is still busy is
@@ -435,7 +454,9 @@ Reset of each domain
 ~~~~~~~~~~~~~~~~~~~~
 
 Each domain has its reset synchronizer (``ncm_reset_sync``: two flops with an
-asynchronous clear, the only registers with one) followed by two plain flops.
+asynchronous clear, followed by two plain flops). The ring domain's has a third
+flop with an asynchronous clear, the release flag of the ring guard. These five
+are the only registers with an asynchronous clear.
 The output of the second plain flop is the domain's reset, used synchronously
 everywhere, so both assertion and release are synchronous to the domain's
 clock and timed. The ready and valid outputs are gated combinationally by the
@@ -459,16 +480,19 @@ clears off.
 Power-up
 ~~~~~~~~
 
-At power-up both resets are asserted together, and ``rst_n`` must stay low
-until after the ring domain's edge e_a + 2, that is for at least three
-``ring_clk`` rising edges after ``ring_rst_n`` falls (30 ns at 100 MHz), and
-for at least six ``clk`` cycles. Until the ring registers take their reset,
-the ring's crossing request is undefined. A core released earlier can see it
-high and take one stray write of undefined address and data into the
-configuration registers or the replica staging. In a four-state gate-level
-simulation that stray write leaves the replica staging unknown, and the first
-replica words written by the controller are lost. The testbench releases the
-core one ``clk`` cycle after that edge.
+At power-up ``rst_n`` must be held low for at least six ``clk`` rising edges
+and ``ring_rst_n`` for at least three ``ring_clk`` rising edges, with both
+clocks running. The two resets may be asserted and released in either order,
+and neither needs the other's clock. The controller sends ring bytes only after
+both domains are out of reset.
+
+The core takes no ring write while ``ring_rst_n`` is low or until the release
+flag has risen after it. Before the ring reset is asserted at all, the ring
+registers hold whatever they powered up with, and the release flag rises by
+itself within five ``ring_clk`` edges. Such a ring raises no request without
+ring bytes, and a request that it holds high from power-up is acknowledged by
+the core and not taken, because the core writes only on a rising edge of the
+synchronized request.
 
 A core reset alone clears the scheduler (cell list, run, a half-received SEED),
 the capture and the snapshot-complete flag, the report slots, the energy unit
@@ -479,12 +503,17 @@ their contents, and so do the configuration registers, which have no reset:
 after power-up the controller writes the configuration and the replicas and
 seeds each beam before the first run. The ring crossing's acknowledge keeps
 following the ring's request, so a ring write in flight completes its
-handshake and is dropped if it reaches the core during the reset.
+handshake and is dropped if it reaches the core during the reset. Because the
+ring guard is cleared with the core, a request first sampled by the core at
+any edge from e_a to e_r + 3 is dropped, and one sampled from e_r + 4 on is
+taken.
 
 A ring reset alone clears the ring node: the frame byte count, the output
 register, the crossing request and the overrun bit. A frame in progress is
-lost. The core is not affected; a request that was high falls, and the core's
-acknowledge follows it down.
+lost. In the core only the ring guard reacts: it closes while the ring is in
+reset and opens again after edge e_r + 4. A request that was high falls, and
+the core's acknowledge follows it down, guard open or not, so the handshake
+always ends idle on both sides.
 
 Clock gating
 ~~~~~~~~~~~~

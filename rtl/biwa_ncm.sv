@@ -118,13 +118,15 @@ module biwa_ncm #(
   logic [6:0]         ring_address;
   logic [7:0]         ring_data;
   logic               ring_acknowledge;
+  logic               ring_released;
 
   // core reset
   ncm_reset_sync u_core_reset (
     .clk       (clk),
     .reset_n   (rst_n),
     .scan_mode (scan_mode),
-    .reset     (reset)
+    .reset     (reset),
+    .released  ()
   );
 
   // snapshot
@@ -325,6 +327,7 @@ module biwa_ncm #(
     .ring_address     (ring_address),
     .ring_data        (ring_data),
     .ring_acknowledge (ring_acknowledge),
+    .ring_released    (ring_released),
     .load_active      (load_active),
     .timing_gain      (timing_gain),
     .frequency_gain   (frequency_gain),
@@ -350,6 +353,7 @@ module biwa_ncm #(
     .request_address   (ring_address),
     .request_data      (ring_data),
     .acknowledge       (ring_acknowledge),
+    .released          (ring_released),
     .run_active        (run_active),
     .snapshot_complete (snapshot_complete),
     .capturing         (capturing),

@@ -1,7 +1,8 @@
 // A ring write reaches the core as a four-phase request whose address and data the ring node holds
 // stable. The request is synchronized, the acknowledge follows it without reset, and a write is taken
-// on the rising edge of the synchronized request outside reset. Writes land in the staged registers,
-// which are copied to the active set when a RUN is taken, or in the replica staging word.
+// on the rising edge of the synchronized request outside reset and while the ring is out of its reset.
+// Writes land in the staged registers, which are copied to the active set when a RUN is taken, or in
+// the replica staging word.
 module ncm_config
   import ncm_pkg::*;
 (
@@ -13,6 +14,7 @@ module ncm_config
   input  logic [6:0]    ring_address,
   input  logic [7:0]    ring_data,
   output logic          ring_acknowledge,
+  input  logic          ring_released,
 
   // active configuration of the run
   input  logic          load_active,
@@ -31,6 +33,7 @@ module ncm_config
 );
 
   logic         request_sync;
+  logic         ring_ready;
   logic         write_strobe;
   logic         write_valid;
   logic [6:0]   write_address;
@@ -48,8 +51,18 @@ module ncm_config
   // request synchronizer and acknowledge
   ncm_sync u_request_sync (
     .clk      (clk),
+    .reset    (1'b0),
     .async_in (ring_request),
     .sync_out (request_sync)
+  );
+
+  // The ring's request is undefined until the ring registers take their reset, so no write is taken
+  // until the ring says it has left its reset. Core reset returns this to the ring-in-reset state.
+  ncm_sync u_released_sync (
+    .clk      (clk),
+    .reset    (reset),
+    .async_in (ring_released),
+    .sync_out (ring_ready)
   );
 
   // The acknowledge has no reset so that a ring transfer completes during a core reset.
@@ -57,7 +70,7 @@ module ncm_config
     ring_acknowledge <= request_sync;
   end
 
-  assign write_strobe = request_sync & ~ring_acknowledge & ~reset;
+  assign write_strobe = request_sync & ~ring_acknowledge & ring_ready & ~reset;
 
   // write capture
   always_ff @(posedge clk) begin

@@ -20,6 +20,7 @@ module ncm_ring
   output logic [6:0] request_address,
   output logic [7:0] request_data,
   input  logic       acknowledge,
+  output logic       released,
 
   // status from the core
   input  logic       run_active,
@@ -48,40 +49,48 @@ module ncm_ring
   logic       out_valid_register;
 
   // ring reset
-  ncm_reset_sync u_reset (
+  ncm_reset_sync #(
+    .RELEASE_FLAG (1'b1)
+  ) u_reset (
     .clk       (ring_clk),
     .reset_n   (ring_rst_n),
     .scan_mode (scan_mode),
-    .reset     (ring_reset)
+    .reset     (ring_reset),
+    .released  (released)
   );
 
   // synchronizers from the core
   ncm_sync u_acknowledge_sync (
     .clk      (ring_clk),
+    .reset    (1'b0),
     .async_in (acknowledge),
     .sync_out (acknowledge_sync)
   );
 
   ncm_sync u_run_sync (
     .clk      (ring_clk),
+    .reset    (1'b0),
     .async_in (run_active),
     .sync_out (run_active_sync)
   );
 
   ncm_sync u_complete_sync (
     .clk      (ring_clk),
+    .reset    (1'b0),
     .async_in (snapshot_complete),
     .sync_out (snapshot_complete_sync)
   );
 
   ncm_sync u_capture_sync (
     .clk      (ring_clk),
+    .reset    (1'b0),
     .async_in (capturing),
     .sync_out (capturing_sync)
   );
 
   ncm_sync u_core_reset_sync (
     .clk      (ring_clk),
+    .reset    (1'b0),
     .async_in (core_reset),
     .sync_out (core_reset_sync)
   );

@@ -1,8 +1,10 @@
-// Two-flop synchronizer, one per crossing bit
+// Two-flop synchronizer, one per crossing bit, with an optional synchronous reset to RESET_VALUE
 module ncm_sync #(
-  parameter int WIDTH = 1
+  parameter int               WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
+  input  logic             reset,
   input  logic [WIDTH-1:0] async_in,
   output logic [WIDTH-1:0] sync_out
 );
@@ -10,8 +12,13 @@ module ncm_sync #(
   logic [WIDTH-1:0] meta;
 
   always_ff @(posedge clk) begin
-    meta <= async_in;
-    sync_out <= meta;
+    if (reset) begin
+      meta <= RESET_VALUE;
+      sync_out <= RESET_VALUE;
+    end else begin
+      meta <= async_in;
+      sync_out <= meta;
+    end
   end
 
 endmodule

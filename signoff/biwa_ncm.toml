@@ -51,6 +51,12 @@ from = ["u_capture.capturing", "u_capture.complete", "u_scheduler.run_active", "
 reason = "STATUS bits into the ring domain and the four-phase request and acknowledge, each through two flops"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_reset.released"]
+gated_by = ["u_core_reset.hold[1]"]
+reason = "the ring's release flag into the core's ring guard, through two flops that the core reset clears"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_reset.hold[1]"]
 reason = "the core-in-reset STATUS bit, synchronized into the ring domain on its own"
@@ -64,8 +70,8 @@ reason = "core reset, asserted asynchronously and released through its two-flop 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring.u_reset.release_chain"]
-reason = "ring reset, asserted asynchronously and released through its two-flop synchronizer"
+to = ["u_ring.u_reset.release_chain", "u_ring.u_reset.released"]
+reason = "ring reset, asserted asynchronously and released through its two-flop synchronizer; it also clears the release flag at once"
 
 [[crossing]]
 scheme = "qualified"
