@@ -141,6 +141,7 @@ module tb_biwa_ncm;
   localparam int CHOICE_OTHER = 2;
   localparam real WRITE_LATENCY_NS = 40.0;
   real config_write_time;
+  real config_earlier_time;
   config_t config_before_write;
   real run_take_time;
   bit run_order_free;
@@ -313,6 +314,8 @@ module tb_biwa_ncm;
     run_take_edge = core_edge;
     run_take_time = $realtime;
     run_order_free = $realtime - config_write_time <= WRITE_LATENCY_NS && config_before_write != run_config;
+    if ($realtime - config_earlier_time <= WRITE_LATENCY_NS)
+      fail("RUN within 40 ns of two configuration writes, the bench models one open write");
     run_other_config = config_before_write;
     run_choice = CHOICE_OPEN;
     run_abortable = 0;
@@ -533,9 +536,8 @@ module tb_biwa_ncm;
       return;
     end
     if (address < REG_RSEL) begin
-      if ($realtime - config_write_time <= WRITE_LATENCY_NS)
-        fail("two configuration writes within 40 ns, the bench models one open write");
       config_before_write = staged;
+      config_earlier_time = config_write_time;
       config_write_time = $realtime;
     end
     register_write(address, data);
@@ -1862,6 +1864,7 @@ module tb_biwa_ncm;
     writes_applied = 0;
     writes_dropped = 0;
     config_write_time = -1000.0;
+    config_earlier_time = -1000.0;
     config_before_write = '0;
     run_take_time = 0.0;
     run_order_free = 0;
@@ -1895,7 +1898,7 @@ module tb_biwa_ncm;
       end
       default: begin
         ring_period = 2.3;
-        ring_frame_cycles = 20;
+        ring_frame_cycles = 14;
       end
     endcase
     if (seed == 0)
