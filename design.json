@@ -64,7 +64,7 @@
       "+test=alternate",
       "+test=backpressure",
       "+test=core_reset +seed=2",
-      "+test=ring_reset +seed=3",
+      "+test=power_up +seed=3 +verilator+rand+reset+2",
       "+test=ring_config +seed=4",
       "+test=edges",
       "+test=abort",

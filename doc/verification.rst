@@ -6,7 +6,8 @@ the interface description alone, with the bit-exact reference model in
 ``model/ncm_model_pkg.sv``. It compares every report, all 64 bits, with the
 model, checks that no report is missing, repeated or out of order, and checks
 the handshake and reset rules at the ports. Its twelve runs are named in
-``design.json``; together they simulate in about 36 s at N = 40.
+``design.json``, which allows no more than twelve; together they simulate in
+about 30 s at N = 40 (table below).
 
 ==================  ==============================================================================
 Run                 What it checks
@@ -21,20 +22,104 @@ Run                 What it checks
 ``backpressure``    ``rpt_ready`` low for 2,000 cycles, then random
 ``core_reset``      ``rst_n`` alone in mid-run and mid-capture, transfers at the entry edge and in
                     the first cycle after, a ring write across the reset
-``ring_reset``      ``ring_rst_n`` alone in mid-frame and mid-run
+``power_up``        the core released first while the ring keeps its start state, the ring reset
+                    later, then a short run on slots 0 and 1 and every ``ring_reset`` case
 ``ring_config``     replica writes to an unused slot and gain and coefficient writes during a
-                    run, ``STATUS``, overrun
+                    run, ``STATUS``, overrun, and the two order-free cases below
 ``edges``           windows past sample 0 and past sample 16,383
 ``abort``           ``dfe_first`` in mid-run, and a RUN during a capture
 ``commands``        SEED, CELL replacing an entry, CLEAR, NOP and unknown opcodes, empty RUN,
                     single-cell runs
 ==================  ==============================================================================
 
-All twelve runs pass on the RTL in the sign-off command's simulator and in the
-four-state simulator, and from three random starts and from all ones with
-Verilator's unknown-value settings. The sign-off command's gate-level check
-runs them on the synthesized and the final netlist; the power script runs
-``workload``, ``idle`` and ``partial`` on the final netlist.
+Each run was timed alone, one after another, with the sign-off command's
+Verilator build, twice on a machine with a load average of about 30 (15
+cores). Simulated time does not depend on the load.
+
+==================  ==============  ============  ============
+Run                 Simulated (us)  First (s)     Second (s)
+==================  ==============  ============  ============
+``workload``        51              2.58          2.16
+``idle``            22              1.04          0.65
+``partial``         55              2.15          2.11
+``peak_offsets``    108             8.33          11.69
+``alternate``       30              1.33          2.20
+``backpressure``    29              1.16          1.80
+``core_reset``      59              1.63          1.67
+``power_up``        43              2.06          1.52
+``ring_config``     67              3.68          3.76
+``edges``           36              1.66          2.35
+``abort``           48              1.64          2.48
+``commands``        32              1.21          1.49
+all twelve          580             28.5          33.9
+==================  ==============  ============  ============
+
+The ``ring_reset`` test (``ring_rst_n`` alone in mid-frame and mid-run) is no
+longer a run of its own: ``power_up`` runs all of it after its own power-up,
+because a thirteenth run is not allowed. It can still be run alone with
+``+test=ring_reset``.
+
+The runs ``workload``, ``core_reset``, ``power_up`` and ``ring_config`` clock
+the ring at its 10 ns, so the crossing and the resets see the clock ratio of
+the specification. The others only load the configuration over the ring and
+clock it at 2.3 ns, which is never a multiple of ``clk``. ``+seed=N`` sets the
+ring clock's phase against ``clk`` (between 0.05 and 9.95 ns) and the offsets
+of the order-free cases. Without it the phase is 1.3 ns. Both reset inputs
+fall at 0.2 ns, before the first edge of either clock, so that e_a is edge 1
+from any start state. ``power_up`` runs from a random start in Verilator
+(``+verilator+rand+reset+2``), so the unreset ring holds random values.
+
+All twelve runs and ``ring_reset`` pass on the RTL in the sign-off command's
+simulator and in the four-state simulator, and ``core_reset``, ``power_up``
+and ``ring_config`` also with seeds 1 and 5 to 9 (``power_up`` from a random
+start in two states). The sign-off command's gate-level check, which runs them
+on the synthesized and the final netlist from three random starts and from all
+ones, was not run on this bench. The power script runs ``workload``, ``idle``
+and ``partial`` on the final netlist.
+
+Order-free cases
+----------------
+
+The interface leaves two orders free, and ``ring_config`` checks both against
+the model, which then computes both outcomes.
+
+A ring write against a RUN. A GAINS write (Kt changed between 1 and 3) is
+raced against a RUN of one beam with W = 1 and F = 1, whose timing error of
+-13/16 sample makes the reported timing depend on Kt. The RUN word is taken
+at 16 offsets from the frame's last byte: two before it, eleven in the first
+8.8 ns, and three between 20 and 45 ns. A RUN taken before the last byte must
+use the old gains and one taken more than 40 ns after it the new ones. In
+between, either is accepted, but every report of the run must come from the
+same setting. Each step also checks that the two settings give different
+reports, and the sweep must reach both sides of the window.
+
+A replica word written under the passes. Slot 1 is given a word of another
+replica, its last byte sent while the run streams cell 1's four one-pass
+beams, after two beams of cell 0 and before one of cell 5. Each beam of cell 1
+may report with the old or the new word, and the other cells must match the
+model exactly. This is done once for a PSS word and once for an SSS word, at
+offsets set by the seed, and a run after both must use the new words in every
+pass. The old and new words must give different reports for at least one beam.
+
+Both checks were seen to fail on a bad input in the four-state simulator. A
+copy of the configuration unit that copies the staged registers 16 cycles
+after the RUN is taken fails the RUN sweep, whose RUNs before the last byte
+then report with the new gains. A copy of the bench whose model takes the
+wrong new word fails the replica case on every beam that saw the new word.
+
+``power_up`` passes on the RTL before the ring guard as well. In the
+four-state simulator it passed from an unknown start, from a zero start and
+from eight random two-state starts, and in Verilator an earlier form of it
+passed from 40 random starts, apart from eight that tripped on the reset edge
+at time 0 that the bench no longer has. In two states the unreset ring's
+request is acknowledged during the core's own reset and never rises again, and
+in four states the RTL's ``if`` takes the unknown request as false. With
+``+ring_junk``, which sends write-shaped bytes into the unreset ring before
+its reset and is outside the interface, the run fails on that RTL from the
+zero start and from all eight random starts, at the first report of cell 0,
+whose replica was loaded without RSEL. With the guard it failed too, from the
+one random start tried, so the guard does not cover bytes sent before the
+ring's reset, which the interface rules out.
 
 Mutants
 -------
@@ -76,10 +161,18 @@ the bench still passes and the check fails in group 1.
 Known weaknesses
 ----------------
 
-* The ring clock runs at 2.3 ns in eleven runs to save time; only the
-  ``workload`` run uses 10 ns.
-* The two cases whose order the interface leaves free (a ring write against
-  a RUN, a replica write into a slot in use) are not checked.
+* ``power_up`` can't tell the RTL with the ring guard from the RTL without
+  it. The stray write that the guard prevents shows only in the four-state
+  check on a netlist, which has no ``if`` to hide an unknown request.
+* The order-free replica case uses one-pass beams and one rewritten word at a
+  time, so a pass that sees two rewritten words of one slot is not checked.
+  The RUN race writes only GAINS, and the bench fails rather than judge a RUN
+  that two configuration writes within 40 ns could both reach.
+* A report that fits both order-free outcomes commits the first outcome to the
+  model's context, so the runs seed those beams again before they use them.
+* The runs at 2.3 ns start write frames 14 ring cycles (32.2 ns) apart, which
+  the interface does not promise at that clock. The crossing's handshake
+  takes about 20 ns there.
 * The ``segment_busy`` survivor is caught only by the segment-load check,
   which reads names inside the group and so runs on the RTL alone, with the
   ``partial`` and ``workload`` runs. The sign-off command's draw still counts
