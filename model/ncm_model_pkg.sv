@@ -470,7 +470,7 @@ package ncm_model_pkg;
     end
   endfunction
 
-  // The run's results had one replica word already held its new value, for a write that races the passes
+  // Results of the run as if one replica word already held its new value, for a write that races the passes
   function automatic void run_results_with_word(int lanes, bit sss, bit [5:0] address, bit [255:0] word,
                                                 ref beam_result_t results [$]);
     bit [255:0] kept = sss ? sss_memory[address] : pss_memory[address];

@@ -393,7 +393,8 @@ module tb_biwa_ncm;
     bit [63:0] aborted = aborted_report(result.beam);
     int index = run_take_edges.size();
     bit first_fits = rpt_data === result.report && !(order == ORDER_RUN && run_choice == CHOICE_OTHER);
-    bit other_fits = order != ORDER_FIXED && rpt_data === other.report && !(order == ORDER_RUN && run_choice == CHOICE_FIRST);
+    bit other_fits = order != ORDER_FIXED && rpt_data === other.report
+                     && !(order == ORDER_RUN && run_choice == CHOICE_FIRST);
 
     if (run_aborted_seen) begin
       if (rpt_data !== aborted)
@@ -821,8 +822,7 @@ module tb_biwa_ncm;
     wait_cycles(2);
   endtask
 
-  // The ring's crossing request is undefined until the ring registers take their reset at edge e_a + 2,
-  // so the core is released only after that edge (specification, Power-up).
+  // Both resets together, the core released one clk cycle after the ring's edge e_a + 2
   task automatic power_up();
     fork
       begin
@@ -1514,14 +1514,15 @@ module tb_biwa_ncm;
     wait_run_end(20000);
     wait_cycles(12);
     expect_reports(7, where);
-    $display("tb_biwa_ncm: %s, word completed %0d cycles after RUN: cell 1 beams with the old word %0d, new %0d, either %0d",
-             where, delay, beams_old_word - old_before, beams_new_word - new_before, beams_either_word - either_before);
+    $display("tb_biwa_ncm: %s, word completed %0d cycles after RUN: %s %0d, new %0d, either %0d", where, delay,
+             "cell 1 beams with the old word", beams_old_word - old_before, beams_new_word - new_before,
+             beams_either_word - either_before);
     if (word_race_differing == 0)
       fail($sformatf("%s: old and new word give the same reports, so the case is not checked", where));
   endtask
 
-  // GAINS against a RUN taken from 8 ns before the frame's last byte to 7 ns past the 40 ns in which the write
-  // reaches the core, most of the steps in the first 8 ns. A single beam with W = 1 and a timing error of
+  // GAINS against a RUN taken from 8 ns before the frame's last byte to 5 ns past the 40 ns in which the write
+  // reaches the core, most of the steps in the first 9 ns. A single beam with W = 1 and a timing error of
   // -13/16 sample shows which Kt the run used.
   task automatic race_config_write();
     int early = 0;
@@ -1570,8 +1571,8 @@ module tb_biwa_ncm;
       else
         missed++;
     end
-    $display("tb_biwa_ncm: ring_config, RUN against a GAINS write: %0d before the last byte, %0d past 40 ns, %0d in between with the write, %0d without",
-             early, late, took, missed);
+    $display("tb_biwa_ncm: ring_config, RUN against a GAINS write: %0d before the last byte, %0d past 40 ns, %s",
+             early, late, $sformatf("%0d in between with the write, %0d without", took, missed));
     if (early == 0 || late == 0)
       fail("the RUN sweep did not reach both sides of the 40 ns window");
   endtask
