@@ -1,6 +1,7 @@
 # After the tree: SRAM clocks, scan order, port budgets from the tree, repair at both corners
 
 source $::env(FLOW_DIR)/route_report.tcl
+source $::env(FLOW_DIR)/lane_report.tcl
 set block [ord::get_db_block]
 
 proc is_flop_clock {iterm} {
@@ -194,6 +195,7 @@ source $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage cts_tree
+report_lanes cts_tree
 
 # Setup and hold repair, then legal again
 repair_timing_helper
@@ -201,3 +203,4 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage cts
+report_lanes cts

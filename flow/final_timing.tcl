@@ -10,4 +10,6 @@ foreach scene [sta::scenes] {
 }
 
 source $::env(FLOW_DIR)/route_report.tcl
+source $::env(FLOW_DIR)/lane_report.tcl
 report_stage final
+report_lanes final

@@ -1,7 +1,7 @@
 # Stages of the biwa_ncm flow from the placed design to the routed DEF and GDS
 
 ROUTE_CONFIG = flow/config_route.mk
-ROUTE_SCRIPTS = $(ROUTE_CONFIG) flow/parasitics.tcl flow/route_report.tcl flow/cts_prepare.tcl flow/cts.tcl \
+ROUTE_SCRIPTS = $(ROUTE_CONFIG) flow/parasitics.tcl flow/route_report.tcl flow/lane_report.tcl flow/cts_prepare.tcl flow/cts.tcl \
   flow/scan_reorder.tcl flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl flow/final_timing.tcl \
   flow/final_report.tcl flow/stages_route.mk
 CTS_DEF = $(FLOW_BUILD)/cts/$(DESIGN_NAME).def
