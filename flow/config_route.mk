@@ -30,8 +30,12 @@ export SRAM_SETUP_GUARD = 100
 export SRAM_FEED_REACH_UM = 150
 
 # Repair margins in ps. The hold margin covers the step from estimated to extracted wires, on top of
-# the 8 ps of hold uncertainty in the constraints.
-export SETUP_SLACK_MARGIN = 0
+# the 8 ps of hold uncertainty in the constraints. The tree stage repairs setup to CTS_SETUP_SLACK_MARGIN
+# on placement wires, and the global-route stage to SETUP_SLACK_MARGIN on the routes. The global-route
+# repair sizes the whole design only when some end is below its aim, so its margin must lie above the
+# slack that the tree stage leaves, or the lane loops keep whatever the tree gave them.
+export CTS_SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 12
 
 # Global and detailed routing, signals on M2 to M7

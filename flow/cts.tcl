@@ -198,7 +198,10 @@ report_stage cts_tree
 report_lanes cts_tree
 
 # Setup and hold repair, then legal again
+set route_setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
 repair_timing_helper
+set ::env(SETUP_SLACK_MARGIN) $route_setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
