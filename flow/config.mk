@@ -66,10 +66,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# The constraints of both modes are checked for names that match nothing before the first placement,
-# and each group is held to its band.
+# The constraints of both modes are checked for names that match nothing before the first placement.
 export MODE_SDC_FILES = $(PROJECT_DIR)/constraints/biwa_ncm_func.sdc $(PROJECT_DIR)/constraints/biwa_ncm_shift.sdc
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_prepare.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/check_sdc.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
