@@ -570,13 +570,13 @@ repair then bring the routed utilization to about 60%.
 ::
 
               north: ring_*
-    +---------+--+---------+------+------------------------+-------------+
-    | SNAP A1 |  | SNAP B1 | head | group 3 lanes          | replica     |
-    | MY      |ch| R0      | head | group 2 lanes          | pair, config|
-    |==== blockage ========|      |                        | energy      |  east:
-    | SNAP A0 |ch| SNAP B0 | head | group 1 lanes          | scheduler   |  cmd_*, rpt_*
-    | MY      |  | R0      | head | group 0 lanes          | tracking CTX|
-    +---------+--+---------+------+------------------------+-------------+
+    +---------+--+---------+-------------------------------+-------------+
+    | SNAP A1 |  | SNAP B1 |          group 1 lanes        | replica     |
+    | MY      |ch| R0      |  head 1                       | pair, config|
+    | strip, group 2 head  |  head 3      group 3 lanes    | energy      |  east:
+    | SNAP A0 |ch| SNAP B0 | group 2 lanes   head 0        | scheduler   |  cmd_*, rpt_*
+    | MY      |  | R0      |          group 0 lanes        | tracking CTX|
+    +---------+--+---------+-------------------------------+-------------+
     west: dfe_*      south: clk, rst_n, scan_*
 
 The four snapshot SRAMs form a 2 x 2 block flush with the west, south and
@@ -588,11 +588,26 @@ DFE wires into the channel and is a hard placement blockage if it is under
 14 um tall, since shorter rows get no taps. If the core is under 170 um tall,
 the north pair moves east of the south pair instead.
 
-The group heads sit just east of the snapshot block, one per band, and the
-lanes fill four horizontal bands, group 0 in the south. The energy unit takes
-the east ends of the bands. The replica pair sits on the north edge at the
-east, beside the configuration unit and under the ring pins, and the context
-SRAM sits on the south edge near tracking with its pins facing west.
+The groups are placed freely between the snapshot block and the east units.
+Group 0 lies along the south edge and group 1 along the north edge. Groups 2
+and 3 share the middle: group 3 to the east, and group 2 to the west, with its
+head and some of its lanes over the strip between the snapshot rows and in the
+channel. In the layout of main, the lane registers of groups 0, 2, 3 and 1
+have their centres 31.7, 93.0, 108.1 and 164.9 um above the die's south edge,
+and the heads of groups 0, 1 and 3 sit west of their lanes, nearer the middle
+of the core. The energy unit takes the east ends of the groups. The replica
+pair sits on the north edge at the east, beside the configuration unit and
+under the ring pins, and the context SRAM sits on the south edge near tracking
+with its pins facing west.
+
+Four horizontal bands with group 0 in the south were tried, as one region per
+group holding its registers, its gates and the logic that feeds only them,
+each 87.3 um wide east of the snapshot block and a quarter of the core tall.
+The broadcast wires of the four groups fell from 17,360 to 16,269 um, but the
+placer kept the tree and repair buffers out of the regions. The clock wire
+below the band gates grew from 3,150 to 3,750 um per group to 11,000 to
+17,700 um, the lane loop's setup slack fell from +56.5 to +2.1 ps, and global
+routing overflowed by 83 tracks. The groups are therefore not held to bands.
 
 Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
 and M8 and M9 straps with the block's supply pins on M9; macros connect
