@@ -102,6 +102,16 @@ under r10, whose sizing overshot its aim by 50 ps, and the layout has
 fewer cells and less area than r15 because the same sizing also shrank
 cells on paths with slack to spare.
 
+Two more builds at six threads check the fix. A second clean build of
+the same commit into another folder gave a final DEF identical byte for
+byte. A build with the margin and the tree of r13 and r14 (BUFx12 alone,
+``CTS_BUF_LIST`` given on the command line) left +1.5 ps on the routes
+before repair, as r13 did, and 513 ends under the margin. The repair then
+took the lane loop to +63.4 ps on the routes and +68.8 ps after
+extraction (groups 0 to 3 at 70.9, 72.3, 80.0 and 68.8 ps), where r13
+had ended at +19.4 ps. With either tree the lane loop now ends at +56 ps
+or more, where it ended at +19.4 and +35.7 ps without the margin.
+
 .. image:: ../pictures/lane_margin_routed.png
    :width: 600
 
@@ -109,7 +119,7 @@ What was not checked
 --------------------
 
 The project's power ratios were run on the new layout with the TT
-extraction of that sign-off run (``make power-ratios``). Full load is
+extraction of the slack run above (``make power-ratios``). Full load is
 37.32 mW at TT, idle 10.6% of it and partial load 39.6% (limits 15% and
 40%), against 10.5% and 39.5% on r15. The SLVT share rose from 7.90% to
 10.54%, and the partial-load ratio now meets its limit by 0.4 point.
