@@ -183,8 +183,10 @@ stream cycle and held for the whole pass. Lane k takes mask bit k when the
 first-cycle marker of a window reaches it and keeps it until that window's
 last cycle, so a lane takes the mask of the pass whose window it is in.
 
-The window chain runs through every lane, masked or not, so the SSS window of
-a short pass reaches lanes W_p to N-1 after the next pass has begun. Those
+The window chain runs through every lane of a running segment, masked or not
+(see Clock gating for the segments that stop), so the SSS window of a short
+pass reaches lanes W_p to N-1 after the next pass has begun where their
+segments run. Those
 lanes sampled a zero mask bit when that window arrived, and the last lane
 samples its SSS mask bit in cycle 254 + W_p + N, before the next pass starts
 in cycle 510 + 2 W_p. A short pass followed by a wide one therefore never
@@ -489,23 +491,71 @@ acknowledge follows it down.
 Clock gating
 ~~~~~~~~~~~~
 
-Gating is hierarchical. A group clock gate at the head of each band stops the
-band's whole subtree when the group has no pass in flight; its enable is a
-register in the scheduler, set from the next pass's mask one cycle ahead of
-the band. A lane clock gate stops each lane's accumulators outside its
-accumulate window or outside the mask. The chain registers that carry the
-replica bits, the window and its markers run on the group clock, so a masked
-lane still passes them on. Each lane enable is a register output one lane
-away, one cycle ahead of its lane, so no long enable net fans out from the
-scheduler across the array.
+Gating is hierarchical, in three levels. A band clock gate at the head of
+each group stops the band's whole subtree when the group has no pass in
+flight. Its enable is a register at the group head, set from the pass's mask
+one cycle ahead of the band. Below it, a segment clock gate per eight lanes
+(the same segments as the head register copies) stops the chain registers of
+lanes that the pass does not use. Below that, a lane clock gate stops each
+lane's accumulators outside its accumulate window or outside the mask. Each
+lane enable is a register output one lane away, one cycle ahead of its lane,
+so no long enable net fans out across the array.
+
+Segment clock gates
+^^^^^^^^^^^^^^^^^^^
+
+The chain registers that carry the replica bits and the window markers used
+to run on the band clock, so the lanes beyond a narrow pass shifted them in
+every cycle. The r15 power report showed that as the largest share of the
+lanes' power in partial load, where 24 of the 40 lanes of each busy group are
+masked. The segment clock gate stops them.
+
+Segment s holds lanes 8s to 8s + 7. Its gate has a drain counter and an
+enable register at the group head, both reset to zero. The counter is loaded
+with 8 (s + 1) + 1 in every cycle in which
+
+* a pass is in flight (``live_3``) whose mask has a bit set at lane 8s or
+  beyond, or
+* the segment runs and a first or last marker enters lane 0,
+
+and otherwise counts down to zero. The enable register is set while the next
+counter value is not zero, so it leads the segment's lanes by one cycle. A
+marker that enters lane 0 in cycle t sits in lane 8s + 7 in cycle
+t + 8 (s + 1), and a last marker raises that lane's done in the following
+cycle, so the segment keeps running until every marker that entered while it
+ran has left it.
+
+The rule gives four properties, which the design relies on:
+
+* A stopped segment holds no first or last marker, no set lane enable and no
+  set done. A stale first marker would otherwise open a lane early in a later
+  pass, and a stale done would drive the result bus.
+* Markers that reach a stopped segment are dropped at its first lane. They
+  belong to a pass that uses no lane there, so the lanes would have taken a
+  zero mask bit from them anyway.
+* A wide pass that follows a narrow one back to back finds every segment it
+  uses open two cycles after its first stream cycle, before its first marker
+  reaches lane 0.
+* The last marker of a wide pass that is still travelling east when a narrow
+  pass starts keeps its segments running. So does the first marker of the
+  narrow pass, which follows it into those segments during the drain. For
+  example, after a pass of 40 lanes, the first marker of a pass of 16 lanes
+  passes through segments 2 to 4 before they stop.
+
+The counter stays within the band's drain (N + 4 cycles), so a segment never
+needs its clock while the band is stopped. The segment-load check binds an
+assertion into every group that a segment whose clock does not pass an edge
+holds no marker, lane enable or done (see "Biwa-NCM verification").
 
 The derotated sample is held in one copy of the head register per eight
 lanes, all at the same stage. Each copy loads only ahead of a cycle in which a
 lane of its segment accumulates, so the broadcast wires of an idle segment
 hold still.
 
-Every hand-placed clock gate is open while its domain is in reset, so that
-registers behind it see a synchronous reset. Operand isolation holds the
+Every hand-placed clock gate (band, segment, lane and the energy unit's
+store gates) is an ``ncm_clock_gate`` with ``scan_en`` as its test enable, and
+is open while its domain is in reset, so that registers behind it see a
+synchronous reset. Operand isolation holds the
 sample inputs of a masked lane and of an idle derotator at zero, so the
 broadcast buses do not toggle their adders. Synthesis infers gates for the
 other enabled registers. At least 90% of flops sit behind a clock gate.

@@ -5,7 +5,9 @@
 // correlates sample c + k with replica bit c. Finished sums leave in lane
 // order through an AND-OR bus registered at the east end. The band clock opens
 // one cycle before a pass with lanes in use reaches the band and closes once
-// the band has drained.
+// the band has drained. Below it, each segment of SEGMENT lanes has a clock
+// gate of its own, which runs only for passes that use a lane at or beyond
+// the segment and for the markers that entered the band while it ran.
 module ncm_group #(
   parameter int LANES = 32
 ) (
@@ -68,6 +70,14 @@ module ncm_group #(
   logic [DRAIN_BITS-1:0]    drain;
   logic                     band_enable;
   logic                     band_clk;
+
+  logic                     marker_entering;
+  logic [COPIES-1:0]        segment_reach;
+  logic [COPIES-1:0]        segment_reload;
+  logic [DRAIN_BITS-1:0]    segment_drain [COPIES];
+  logic [DRAIN_BITS-1:0]    segment_drain_next [COPIES];
+  logic [COPIES-1:0]        segment_enable;
+  logic [COPIES-1:0]        segment_clk;
 
   logic [LANES-1:0]         enable_next;
   logic [COPIES-1:0]        segment_busy;
@@ -212,6 +222,44 @@ module ncm_group #(
     .gated_clk   (band_clk)
   );
 
+  // segment clock gates
+  // A marker that enters lane 0 in cycle t sits in the last lane of segment s
+  // in cycle t + SEGMENT (s + 1), and a last marker raises that lane's done in
+  // the cycle after. Each marker that enters while the segment runs keeps it
+  // running that long, so a segment always stops empty: no marker, enable or
+  // done stays behind to wake up in a later pass. Markers that reach a
+  // stopped segment are dropped at its first lane. The gate opens for a pass
+  // that uses the segment or one beyond it, in time for the pass's first
+  // marker to reach lane 0.
+  assign marker_entering = first_4 || last_4;
+
+  for (genvar s = 0; s < COPIES; s++) begin : g_segment
+    localparam int REACH = s * SEGMENT;
+    localparam int SPAN = (REACH + SEGMENT < LANES ? REACH + SEGMENT : LANES) + 1;
+
+    assign segment_reach[s] = |mask[LANES-1:REACH];
+    assign segment_reload[s] = (live_3 && segment_reach[s]) || (marker_entering && segment_enable[s]);
+    assign segment_drain_next[s] = segment_reload[s] ? DRAIN_BITS'(SPAN)
+                                 : segment_drain[s] - DRAIN_BITS'(segment_drain[s] != '0);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        segment_drain[s] <= '0;
+        segment_enable[s] <= 1'b0;
+      end else begin
+        segment_drain[s] <= segment_drain_next[s];
+        segment_enable[s] <= segment_drain_next[s] != '0;
+      end
+    end
+
+    ncm_clock_gate u_segment_gate (
+      .clk         (band_clk),
+      .enable      (segment_enable[s] || reset),
+      .test_enable (scan_en),
+      .gated_clk   (segment_clk[s])
+    );
+  end
+
   // lanes
   assign chain_replica_i[0] = replica_i_4;
   assign chain_replica_q[0] = replica_q_4;
@@ -220,7 +268,7 @@ module ncm_group #(
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     ncm_lane u_lane (
-      .clk          (band_clk),
+      .clk          (segment_clk[k / SEGMENT]),
       .reset        (reset),
       .scan_en      (scan_en),
       .mask         (mask[k]),
