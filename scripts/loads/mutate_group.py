@@ -1,30 +1,39 @@
 #!/usr/bin/env python3
-"""Copy of ncm_group.sv with segment_busy stuck at 1, so that every head register copy loads in every cycle."""
+"""Copies of ncm_group.sv with one known fault each, for the self-tests of the segment-load check."""
 
 import argparse
 import sys
 from pathlib import Path
 
-TERM = "segment_busy[k / SEGMENT] = segment_busy[k / SEGMENT] || enable_next[k];"
-STUCK = "segment_busy[k / SEGMENT] = 1'b1;"
+# busy: segment_busy stuck at 1, so that every head register copy loads in every cycle.
+# reload: a segment clock no longer waits for markers that entered the band while it ran, so the first
+# marker of a narrow pass that follows a wide one stops inside the segments beyond it.
+MUTATIONS = {
+    "busy": ("segment_busy[k / SEGMENT] = segment_busy[k / SEGMENT] || enable_next[k];",
+             "segment_busy[k / SEGMENT] = 1'b1;"),
+    "reload": ("(live_3 && segment_reach[s]) || (marker_entering && segment_enable[s]);",
+               "(live_3 && segment_reach[s]);"),
+}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--source", default="rtl/ncm_group.sv")
+    parser.add_argument("--mutation", choices=sorted(MUTATIONS), default="busy")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     text = Path(args.source).read_text()
-    found = text.count(TERM)
+    term, fault = MUTATIONS[args.mutation]
+    found = text.count(term)
     if found != 1:
-        print(f"mutate_group: expected the segment_busy term once in {args.source}, found it {found} times")
+        print(f"mutate_group: expected the {args.mutation} term once in {args.source}, found it {found} times")
         sys.exit(1)
 
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
-    out.write_text(text.replace(TERM, STUCK))
-    print(f"mutate_group: wrote {out} with segment_busy stuck at 1")
+    out.write_text(text.replace(term, fault))
+    print(f"mutate_group: wrote {out} with the {args.mutation} fault")
 
 
 if __name__ == "__main__":

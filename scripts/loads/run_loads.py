@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Segment-load check of the RTL, made in runs of the main bench with tb/loads bound into every group."""
+"""Segment-load and segment-clock check of the RTL, made in runs of the main bench with tb/loads bound into every
+group."""
 
 import argparse
 import json
@@ -14,8 +15,10 @@ CHECK_FILE = "tb/loads/ncm_loads_check.sv"
 GROUPS = 4
 ROW = re.compile(r"^LOADS: \S*g_group\[(\d+)\]\.u_group\.u_loads_check\.g_copy\[\d+\] segment (\d+): "
                  r"(\d+) checked, (\d+) idle, (\d+) exposed, (\d+) busy, "
-                 r"(\d+) hold failures, (\d+) load failures, (\d+) unknown$")
-FIELDS = ("checked", "idle", "exposed", "busy", "hold", "load", "unknown")
+                 r"(\d+) hold failures, (\d+) load failures, (\d+) unknown, "
+                 r"(\d+) stopped, (\d+) stops, (\d+) marker failures$")
+FIELDS = ("checked", "idle", "exposed", "busy", "hold", "load", "unknown", "stopped", "stops", "marker")
+FAILURES = ("hold", "load", "unknown", "marker")
 
 
 def log(text):
@@ -61,18 +64,18 @@ def read_run(log_path):
         if match:
             values = [int(value) for value in match.groups()]
             rows.append({"group": values[0], "segment": values[1], **dict(zip(FIELDS, values[2:]))})
-    messages = [line for line in lines if re.search(r"LOADS (HOLD|LOAD|ENABLE):", line)]
+    messages = [line for line in lines if re.search(r"LOADS (HOLD|LOAD|ENABLE|MARKER):", line)]
     return (verdicts[-1] if verdicts else None), rows, messages
 
 
-def judge(code, timeout_s, verdict, rows, copies, log_path):
+def judge(code, timeout_s, verdict, rows, copies, log_path, bench_may_fail=False):
     """Problems of one run that stop it from counting at all, then the check's own failures."""
     if code == 124:
         return f"time-out after {timeout_s} s", []
     if verdict is None:
         last = log_path.read_text(errors="replace").strip().splitlines()[-1:] if log_path.is_file() else []
         return f"no verdict from the bench (simulator exit {code}, last line '{last[0] if last else ''}')", []
-    if not verdict.startswith("BENCH PASS"):
+    if not verdict.startswith("BENCH PASS") and not bench_may_fail:
         return f"the bench failed: {verdict}", []
     expected = {(group, segment) for group in range(GROUPS) for segment in range(copies)}
     found = {(row["group"], row["segment"]) for row in rows}
@@ -84,11 +87,15 @@ def judge(code, timeout_s, verdict, rows, copies, log_path):
         name = f"group {row['group']} segment {row['segment']}"
         if row["checked"] == 0:
             failures.append(f"{name}: no checked cycle")
-        for kind in ("hold", "load", "unknown"):
+        for kind in FAILURES:
             if row[kind]:
                 failures.append(f"{name}: {row[kind]} {kind} failures")
     if sum(row["exposed"] for row in rows) == 0:
         failures.append("no exposed idle cycle, so a wrong load could not have been seen")
+    if sum(row["stops"] for row in rows) == 0:
+        failures.append("no segment clock stopped, so a marker left inside could not have been seen")
+    if not verdict.startswith("BENCH PASS"):
+        failures.append(f"the bench failed: {verdict}")
     if not failures and code != 0:
         return f"the checks passed but the simulator exited {code}", []
     if failures and code == 0:
@@ -103,13 +110,16 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator wrapper, see tools/")
     parser.add_argument("--cell-models", required=True, help="folder of the kit's RVT cell models")
     parser.add_argument("--models", nargs="*", default=[], help="SRAM models")
-    parser.add_argument("--tests", nargs="+", default=["partial", "workload"])
+    parser.add_argument("--tests", nargs="+", default=["partial", "workload", "alternate"])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout-s", type=int, default=600, help="wall-clock limit of each run")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                         help="run with COPY in place of the RTL file RTL")
     parser.add_argument("--expect-hold-failure", type=int, metavar="GROUP",
                         help="self-test: pass only if every run fails on the hold check in GROUP and nothing else")
+    parser.add_argument("--expect-marker-failure", action="store_true",
+                        help="self-test: pass only if every run ends with the marker check failing in some segment, "
+                             "whatever the bench's verdict")
     args = parser.parse_args()
 
     root = Path.cwd()
@@ -159,12 +169,14 @@ def main():
         code = subprocess.run(command).returncode
         seconds = time.time() - start
         verdict, rows, messages = read_run(run_log)
-        problem, failures = judge(code, args.timeout_s, verdict, rows, copies, run_log)
+        problem, failures = judge(code, args.timeout_s, verdict, rows, copies, run_log,
+                                  bench_may_fail=args.expect_marker_failure)
 
-        print(f"  {test}: group segment  checked     idle  exposed     busy  failures")
+        print(f"  {test}: group segment  checked     idle  exposed     busy  stopped  stops  failures")
         for row in sorted(rows, key=lambda row: (row["group"], row["segment"])):
             print(f"  {test}: {row['group']:5d} {row['segment']:7d} {row['checked']:8d} {row['idle']:8d} "
-                  f"{row['exposed']:8d} {row['busy']:8d} {row['hold'] + row['load'] + row['unknown']:9d}")
+                  f"{row['exposed']:8d} {row['busy']:8d} {row['stopped']:8d} {row['stops']:6d} "
+                  f"{sum(row[kind] for kind in FAILURES):9d}")
         for message in messages[:6]:
             print(f"  {test}: {message}")
         passed = problem is None and not failures
@@ -185,13 +197,23 @@ def main():
         group = args.expect_hold_failure
         caught = [result for result in results if result["problem"] is None
                   and any(row["group"] == group and row["hold"] for row in result["rows"])
-                  and not any(row["load"] or row["unknown"] for row in result["rows"])]
+                  and not any(row["load"] or row["unknown"] or row["marker"] for row in result["rows"])]
         log(f"self-test: the hold check failed in group {group} in {len(caught)} of {len(results)} runs")
         print(f"SELFTEST {'PASS' if len(caught) == len(results) else 'FAIL'}: {len(caught)} passed, "
               f"{len(results) - len(caught)} failed")
         sys.exit(0 if len(caught) == len(results) else 1)
 
+    # Self-test: every run must count rows for all segments and see a stopped segment holding a marker
+    if args.expect_marker_failure:
+        caught = [result for result in results if result["problem"] is None
+                  and any(row["marker"] for row in result["rows"])]
+        log(f"self-test: the marker check failed in {len(caught)} of {len(results)} runs")
+        print(f"SELFTEST {'PASS' if len(caught) == len(results) else 'FAIL'}: {len(caught)} passed, "
+              f"{len(results) - len(caught)} failed")
+        sys.exit(0 if len(caught) == len(results) else 1)
+
     sys.exit(0 if passed == len(results) else 1)
+
 
 if __name__ == "__main__":
     main()

@@ -1,6 +1,7 @@
-// Segment loads at the group head. A head register copy must load for each cycle in which a lane of its
-// segment accumulates and hold its value in all other cycles. We bind this into every ncm_group and read
-// the derotator's copies and the lanes' enable registers by name.
+// Segment loads and segment clocks of a group. A head register copy must load for each cycle in which a
+// lane of its segment accumulates and hold its value in all other cycles. A segment whose clock stops must
+// hold no window marker, lane enable or done, because those would wake up in a later pass. We bind this
+// into every ncm_group and read the derotator's copies and the lanes' registers by name.
 module ncm_loads_check #(
   parameter int LANES = 40,
   parameter int SEGMENT = 8,
@@ -11,11 +12,16 @@ module ncm_loads_check #(
   input logic signed [7:0] head_i [COPIES],
   input logic signed [7:0] head_q [COPIES],
   input logic signed [7:0] rotated_i,
-  input logic signed [7:0] rotated_q
+  input logic signed [7:0] rotated_q,
+  input logic              band_open,
+  input logic [COPIES-1:0] segment_open
 );
 
   logic [LANES-1:0]  lane_enable;
+  logic [LANES-1:0]  lane_state;
   logic [COPIES-1:0] segment_active;
+  logic [COPIES-1:0] segment_held;
+  logic [COPIES-1:0] segment_clocked;
   logic              reset_1;
   logic              reset_2;
   logic              checking;
@@ -23,14 +29,21 @@ module ncm_loads_check #(
   // lane enables, read upward from the group
   for (genvar k = 0; k < LANES; k++) begin : g_enable
     assign lane_enable[k] = g_lane[k].u_lane.enable;
+    assign lane_state[k] = g_lane[k].u_lane.enable || g_lane[k].u_lane.first || g_lane[k].u_lane.last
+                           || g_lane[k].u_lane.done;
   end
 
   always_comb begin
     segment_active = '0;
+    segment_held = '0;
     for (int k = 0; k < LANES; k++) begin
       segment_active[k / SEGMENT] |= lane_enable[k];
+      segment_held[k / SEGMENT] |= lane_state[k];
     end
   end
+
+  // A segment's lanes take the next edge only where both its own gate and the band gate pass it.
+  assign segment_clocked = segment_open & {COPIES{band_open}};
 
   // The lanes' enables are unknown until the reset has reached them, and the copies have no reset, so
   // checking waits until the reset has been low for three cycles.
@@ -49,6 +62,9 @@ module ncm_loads_check #(
     longint hold_failures = 0;
     longint load_failures = 0;
     longint unknown_enables = 0;
+    longint stopped_cycles = 0;
+    longint stops = 0;
+    longint marker_failures = 0;
 
     // Only the first failures of each kind are printed, the rest are counted at the end.
     known_enable : assert property (@(posedge clk) checking |-> !$isunknown(segment_active[copy]))
@@ -79,6 +95,24 @@ module ncm_loads_check #(
         end
       end
 
+    stopped_empty : assert property (@(posedge clk) checking && segment_clocked[copy] === 1'b0
+                                     |-> segment_held[copy] === 1'b0)
+      else begin
+        marker_failures++;
+        if (marker_failures <= 3) begin
+          $error("LOADS MARKER: segment %0d is stopped with a marker, lane enable or done inside (%m)", copy);
+        end
+      end
+
+    always @(posedge clk) begin
+      if ($sampled(checking) && $sampled(segment_clocked[copy]) === 1'b0) begin
+        stopped_cycles++;
+        if ($past(segment_clocked[copy]) === 1'b1) begin
+          stops++;
+        end
+      end
+    end
+
     // An idle cycle is exposed when the derotator offered a sample other than the one held, so that a
     // wrong load would have changed the copy.
     always @(posedge clk) begin
@@ -97,7 +131,8 @@ module ncm_loads_check #(
     final begin
       $write("LOADS: %m segment %0d: %0d checked, %0d idle, %0d exposed, %0d busy, ",
              copy, idle_cycles + busy_cycles, idle_cycles, exposed_cycles, busy_cycles);
-      $display("%0d hold failures, %0d load failures, %0d unknown", hold_failures, load_failures, unknown_enables);
+      $display("%0d hold failures, %0d load failures, %0d unknown, %0d stopped, %0d stops, %0d marker failures",
+               hold_failures, load_failures, unknown_enables, stopped_cycles, stops, marker_failures);
     end
   end
 
@@ -107,10 +142,12 @@ bind ncm_group ncm_loads_check #(
   .LANES   (LANES),
   .SEGMENT (SEGMENT)
 ) u_loads_check (
-  .clk       (clk),
-  .reset     (reset),
-  .head_i    (u_derotator.out_i),
-  .head_q    (u_derotator.out_q),
-  .rotated_i (u_derotator.saturated_i),
-  .rotated_q (u_derotator.saturated_q)
+  .clk          (clk),
+  .reset        (reset),
+  .head_i       (u_derotator.out_i),
+  .head_q       (u_derotator.out_q),
+  .rotated_i    (u_derotator.saturated_i),
+  .rotated_q    (u_derotator.saturated_q),
+  .band_open    (band_enable || reset),
+  .segment_open (segment_enable | {COPIES{reset}})
 );
