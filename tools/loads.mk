@@ -15,9 +15,14 @@ LOADS_RUN = LOADS_THREADS=$(NUM_CORES) python3 scripts/loads/run_loads.py --simu
 loads:
 	$(LOADS_RUN) --out $(LOADS_BUILD)/rtl
 
-# The same runs with segment_busy stuck at 1 in a copy of ncm_group.sv. Every run must end with
-# the bench passing and the hold check failing in group 1.
+# Runs on two faulty copies of ncm_group.sv. With segment_busy stuck at 1 every run must end with
+# the bench passing and the hold check failing in group 1. With segment clocks that stop without
+# waiting for the markers in flight, every run with a narrow pass after a wide one must end with
+# the marker check failing, whatever the bench says.
 loads-selftest:
-	python3 scripts/loads/mutate_group.py --out $(LOADS_BUILD)/selftest/ncm_group.sv
+	python3 scripts/loads/mutate_group.py --mutation busy --out $(LOADS_BUILD)/selftest/ncm_group.sv
 	$(LOADS_RUN) --replace rtl/ncm_group.sv=$(LOADS_BUILD)/selftest/ncm_group.sv --out $(LOADS_BUILD)/selftest \
-	  --expect-hold-failure 1
+	  --tests partial workload --expect-hold-failure 1
+	python3 scripts/loads/mutate_group.py --mutation reload --out $(LOADS_BUILD)/selftest_reload/ncm_group.sv
+	$(LOADS_RUN) --replace rtl/ncm_group.sv=$(LOADS_BUILD)/selftest_reload/ncm_group.sv \
+	  --out $(LOADS_BUILD)/selftest_reload --tests workload alternate --expect-marker-failure
