@@ -37,5 +37,10 @@ report_activity_annotation -report_unannotated > $report_dir/unannotated_$corner
 
 # Power
 report_power > $report_dir/power_$corner.txt
+report_power -digits 6 > $report_dir/groups_$corner.txt
 report_power -format json > $report_dir/power_$corner.json
-report_power -instances [get_cells *] -digits 4 > $report_dir/instances_$corner.txt
+set instances [get_cells *]
+report_power -instances $instances -digits 4 > $report_dir/instances_$corner.txt
+set count [open $report_dir/instance_count_$corner.txt w]
+puts $count [llength $instances]
+close $count

@@ -626,7 +626,7 @@ def main():
 
     summary = {"given": given, "tree_built": tree_built, "package_lanes": package_lanes, "netlist": args.netlist, "def": args.def_file, "spef": args.spef, "lanes": lanes,
                "corners": ["tt", "ss"], "workloads": [], "ratios": [], "failures": failures, "notes": [],
-               "times_s": times}
+               "times_s": times, "corner_libraries": {"tt": args.libs_tt, "ss": args.libs_ss}}
     period = f"+period_ns={clock['period_ns']}"
 
     for name, prefix, label in WORKLOADS:
@@ -746,6 +746,9 @@ def main():
     if summary["workloads"]:
         write_report(out / "report.rst", summary)
         log(f"report in {out / 'report.rst'}")
+        import breakdown
+        breakdown.write(out, top, [item["port"] for item in design["clocks"]])
+        log(f"breakdown by kind, unit and clock gate in {out / 'breakdown.json'} and {out / 'breakdown.txt'}")
     for failure in failures:
         print(f"power: FAIL {failure}")
     sys.exit(1 if failures else 0)
