@@ -494,7 +494,7 @@ Clock gating
 Gating is hierarchical, in three levels. A band clock gate at the head of
 each group stops the band's whole subtree when the group has no pass in
 flight. Its enable is a register at the group head, set from the pass's mask
-one cycle ahead of the band. Below it, a segment clock gate per eight lanes
+two cycles before the pass's first marker reaches lane 0. Below it, a segment clock gate per eight lanes
 (the same segments as the head register copies) stops the chain registers of
 lanes that the pass does not use. Below that, a lane clock gate stops each
 lane's accumulators outside its accumulate window or outside the mask. Each
@@ -511,15 +511,18 @@ lanes' power in partial load, where 24 of the 40 lanes of each busy group are
 masked. The segment clock gate stops them.
 
 Segment s holds lanes 8s to 8s + 7. Its gate has a drain counter and an
-enable register at the group head, both reset to zero. The counter is loaded
-with 8 (s + 1) + 1 in every cycle in which
+enable register at the group head, both reset to zero and both on the band
+clock, so they draw no clock power while the group is idle. The counter is
+loaded with 8 (s + 1) + 1 in every cycle in which
 
 * a pass is in flight (``live_3``) whose mask has a bit set at lane 8s or
   beyond, or
 * the segment runs and a first or last marker enters lane 0,
 
-and otherwise counts down to zero. The enable register is set while the next
-counter value is not zero, so it leads the segment's lanes by one cycle. A
+and otherwise counts down to zero, where it stops loading. The enable
+register is set while the next counter value is not zero, so it leads the
+segment's lanes by one cycle. The band opens one cycle earlier than its lanes
+need, so that segment 0 can open in time for the first marker. A
 marker that enters lane 0 in cycle t sits in lane 8s + 7 in cycle
 t + 8 (s + 1), and a last marker raises that lane's done in the following
 cycle, so the segment keeps running until every marker that entered while it
@@ -543,7 +546,9 @@ The rule gives four properties, which the design relies on:
   passes through segments 2 to 4 before they stop.
 
 The counter stays within the band's drain (N + 4 cycles), so a segment never
-needs its clock while the band is stopped. The segment-load check binds an
+needs its clock while the band is stopped. The first layout with segment
+gates kept the counters on the core clock, where their 140 flops ran in every
+cycle and cost idle power, which is why they moved to the band clock. The segment-load check binds an
 assertion into every group that a segment whose clock does not pass an edge
 holds no marker, lane enable or done (see "Biwa-NCM verification").
 

@@ -4,7 +4,7 @@
 // the replica bits and window markers move east one lane per cycle, so lane k
 // correlates sample c + k with replica bit c. Finished sums leave in lane
 // order through an AND-OR bus registered at the east end. The band clock opens
-// one cycle before a pass with lanes in use reaches the band and closes once
+// two cycles before a pass with lanes in use reaches the band and closes once
 // the band has drained. Below it, each segment of SEGMENT lanes has a clock
 // gate of its own, which runs only for passes that use a lane at or beyond
 // the segment and for the markers that entered the band while it ran.
@@ -201,6 +201,9 @@ module ncm_group #(
   end
 
   // band clock gate
+  // The band opens a cycle before its first lane needs the clock, so that the
+  // segment gates' counters, which run on the band clock, can open segment 0
+  // in time.
   always_ff @(posedge clk) begin
     if (reset) begin
       drain <= '0;
@@ -211,7 +214,7 @@ module ncm_group #(
       end else if (drain != '0) begin
         drain <= drain - 1'b1;
       end
-      band_enable <= live_3 || drain != '0;
+      band_enable <= live_2 || live_3 || drain != '0;
     end
   end
 
@@ -230,7 +233,9 @@ module ncm_group #(
   // done stays behind to wake up in a later pass. Markers that reach a
   // stopped segment are dropped at its first lane. The gate opens for a pass
   // that uses the segment or one beyond it, in time for the pass's first
-  // marker to reach lane 0.
+  // marker to reach lane 0. The counters run on the band clock and load only
+  // while they count, so they cost no clock power in an idle group or
+  // segment. The band drain outlasts every counter.
   assign marker_entering = first_4 || last_4;
 
   for (genvar s = 0; s < COPIES; s++) begin : g_segment
@@ -242,11 +247,11 @@ module ncm_group #(
     assign segment_drain_next[s] = segment_reload[s] ? DRAIN_BITS'(SPAN)
                                  : segment_drain[s] - DRAIN_BITS'(segment_drain[s] != '0);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge band_clk) begin
       if (reset) begin
         segment_drain[s] <= '0;
         segment_enable[s] <= 1'b0;
-      end else begin
+      end else if (segment_reload[s] || segment_drain[s] != '0) begin
         segment_drain[s] <= segment_drain_next[s];
         segment_enable[s] <= segment_drain_next[s] != '0;
       end
