@@ -552,13 +552,20 @@ cycle and cost idle power, which is why they moved to the band clock. The segmen
 assertion into every group that a segment whose clock does not pass an edge
 holds no marker, lane enable or done (see "Biwa-NCM verification").
 
+Each derotator has a clock gate of its own, whose enable is the union of
+the load conditions of all its registers: a sample taken or in flight in any
+stage, a frequency load, or a head register copy that loads. An idle
+derotator therefore stops entirely, together with the clock pins of the
+gates that synthesis infers inside it. In the r15 power report those 214
+inferred gates drew 0.50 mW of the clock tree in idle, as much as any unit's.
+
 The derotated sample is held in one copy of the head register per eight
 lanes, all at the same stage. Each copy loads only ahead of a cycle in which a
 lane of its segment accumulates, so the broadcast wires of an idle segment
 hold still.
 
-Every hand-placed clock gate (band, segment, lane and the energy unit's
-store gates) is an ``ncm_clock_gate`` with ``scan_en`` as its test enable, and
+Every hand-placed clock gate (band, segment, lane, derotator and the energy
+unit's store gates) is an ``ncm_clock_gate`` with ``scan_en`` as its test enable, and
 is open while its domain is in reset, so that registers behind it see a
 synchronous reset. Operand isolation holds the
 sample inputs of a masked lane and of an idle derotator at zero, so the

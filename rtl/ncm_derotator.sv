@@ -5,11 +5,14 @@
 // copies. Each inner stage loads only while it or its input holds a live
 // sample, so an idle derotator flushes to zero and then stops. Each output
 // copy loads only when its segment of lanes will accumulate in the next cycle.
+// A clock gate of its own stops the whole derotator, and the gates that
+// synthesis infers inside it, in every cycle in which no register loads.
 module ncm_derotator #(
   parameter int COPIES = 1
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic               take,            // capture in_i and in_q and advance the NCO
   input  logic               live,            // the sample taken one cycle ago belongs to lanes in use
   input  logic               part_start,      // stream cycle 0 of a part
@@ -21,6 +24,9 @@ module ncm_derotator #(
   output logic signed [7:0]  out_i [COPIES],
   output logic signed [7:0]  out_q [COPIES]
 );
+
+  logic               active;
+  logic               derotator_clk;
 
   logic               taken;
   logic               live_table;
@@ -63,8 +69,21 @@ module ncm_derotator #(
   logic signed [7:0]  saturated_i;
   logic signed [7:0]  saturated_q;
 
+  // derotator clock gate
+  // The enable is the union of every register's load condition, so the gate
+  // changes no register's value.
+  assign active = take || taken || live || live_table || live_partial || live_sum || load_frequency
+                  || |copy_load;
+
+  ncm_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (active || reset),
+    .test_enable (scan_en),
+    .gated_clk   (derotator_clk)
+  );
+
   // stage valid bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge derotator_clk) begin
     if (reset) begin
       taken <= 1'b0;
       live_table <= 1'b0;
@@ -79,19 +98,19 @@ module ncm_derotator #(
   end
 
   // stage 1: NCO and input sample
-  always_ff @(posedge clk) begin
+  always_ff @(posedge derotator_clk) begin
     if (load_frequency) begin
       frequency_held <= frequency;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge derotator_clk) begin
     if (take) begin
       phase <= part_start ? 24'd0 : phase + frequency_held;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge derotator_clk) begin
     if (take || taken) begin
       sample_i <= take ? in_i : 8'sd0;
       sample_q <= take ? in_q : 8'sd0;
@@ -105,7 +124,7 @@ module ncm_derotator #(
     .sine   (sine)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge derotator_clk) begin
     if (live || live_table) begin
       table_cosine <= cosine;
       table_sine <= sine;
@@ -122,7 +141,7 @@ module ncm_derotator #(
   assign cosine_low = {1'b0, table_cosine[4:0]};
   assign sine_low = {1'b0, table_sine[4:0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge derotator_clk) begin
     if (live_table || live_partial) begin
       partial_ic_high <= 13'(table_i * cosine_high);
       partial_qs_high <= 13'(table_q * sine_high);
@@ -136,7 +155,7 @@ module ncm_derotator #(
   end
 
   // stage 4: complex sums of each half, rounding constant in the low half
-  always_ff @(posedge clk) begin
+  always_ff @(posedge derotator_clk) begin
     if (live_partial || live_sum) begin
       sum_i_high <= 14'(partial_ic_high) + 14'(partial_qs_high);
       sum_q_high <= 14'(partial_qc_high) - 14'(partial_is_high);
@@ -156,7 +175,7 @@ module ncm_derotator #(
   // apart (they are kept by name). A copy whose lanes are all idle holds its
   // last sample rather than zero, which the lanes' operand isolation hides.
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
-    always_ff @(posedge clk) begin
+    always_ff @(posedge derotator_clk) begin
       if (copy_load[copy]) begin
         out_i[copy] <= saturated_i;
         out_q[copy] <= saturated_q;

@@ -127,6 +127,7 @@ module ncm_group #(
   ) u_derotator (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .take           (take),
     .live           (live_1),
     .part_start     (in_part_start),
