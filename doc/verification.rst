@@ -69,9 +69,16 @@ the bench can catch it; the power ratios would show it only if it reached
 every group. The segment-load check (``make loads``, in CI) binds a checker
 into every group: a head register copy must keep its value in each cycle in
 which no lane of its segment is enabled, and take the derotator's output
-when one is. It runs the ``partial`` and ``workload`` runs on the RTL (14 s)
-and passes. Its self-test puts this mutant into a copy of the group, where
-the bench still passes and the check fails in group 1.
+when one is. The same checker asserts that a segment whose clock does not
+pass an edge holds no window marker, lane enable or done (specification,
+Clock gating). It runs the ``partial``, ``workload`` and ``alternate`` runs
+on the RTL (about 30 s) and passes. Its self-test puts this mutant into a
+copy of the group, where the bench still passes and the check fails in group
+1. A second copy, whose segment clocks stop without waiting for the markers
+in flight, leaves the first marker of a narrow pass inside segment 2 after a
+wide pass, and the marker assertion fails in the ``workload`` and
+``alternate`` runs. The ``partial`` run has no wide pass, so it cannot show
+that fault.
 
 Known weaknesses
 ----------------
@@ -82,8 +89,9 @@ Known weaknesses
   a RUN, a replica write into a slot in use) are not checked.
 * The ``segment_busy`` survivor is caught only by the segment-load check,
   which reads names inside the group and so runs on the RTL alone, with the
-  ``partial`` and ``workload`` runs. The sign-off command's draw still counts
-  it as a survivor, since its bench also runs on the flat netlist.
+  ``partial``, ``workload`` and ``alternate`` runs. The sign-off command's
+  draw still counts it as a survivor, since its bench also runs on the flat
+  netlist. The marker assertion, too, runs on the RTL alone.
 * The scan shift check runs without delays, so it shows the chains' wiring,
   order, polarity and clocks but not their hold timing, which only the
   sign-off timing covers. Capture through D with ``scan_en`` low, a reset
