@@ -519,7 +519,7 @@ loaded with 8 (s + 1) + 1 in every cycle in which
   beyond, or
 * the segment runs and a first or last marker enters lane 0,
 
-and otherwise counts down to zero, where it stops loading. The enable
+and otherwise counts down to zero. It loads only when its value changes. The enable
 register is set while the next counter value is not zero, so it leads the
 segment's lanes by one cycle. The band opens one cycle earlier than its lanes
 need, so that segment 0 can open in time for the first marker. A

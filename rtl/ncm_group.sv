@@ -235,8 +235,9 @@ module ncm_group #(
   // stopped segment are dropped at its first lane. The gate opens for a pass
   // that uses the segment or one beyond it, in time for the pass's first
   // marker to reach lane 0. The counters run on the band clock and load only
-  // while they count, so they cost no clock power in an idle group or
-  // segment. The band drain outlasts every counter.
+  // when their value changes, so they cost no clock power in an idle group or
+  // segment, nor while a pass holds them at their reload value. The band
+  // drain outlasts every counter.
   assign marker_entering = first_4 || last_4;
 
   for (genvar s = 0; s < COPIES; s++) begin : g_segment
@@ -252,7 +253,7 @@ module ncm_group #(
       if (reset) begin
         segment_drain[s] <= '0;
         segment_enable[s] <= 1'b0;
-      end else if (segment_reload[s] || segment_drain[s] != '0) begin
+      end else if (segment_drain_next[s] != segment_drain[s]) begin
         segment_drain[s] <= segment_drain_next[s];
         segment_enable[s] <= segment_drain_next[s] != '0;
       end
