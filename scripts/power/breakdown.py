@@ -32,6 +32,7 @@ GATES = [
     ("lane gate", r"\.g_lane\[\d+\]\.u_lane\.u_gate\."),
     ("segment gate", r"\.u_segment_gate\."),
     ("band gate", r"\.u_band_gate\."),
+    ("derotator gate", r"\.u_derotator\.u_gate\."),
     ("energy store gate", r"^u_energy\..*\.u_gate\."),
 ]
 GATE_LEVELS = [name for name, _ in GATES] + ["inferred gate", "none"]
