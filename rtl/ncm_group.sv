@@ -4,8 +4,10 @@
 // the replica bits and window markers move east one lane per cycle, so lane k
 // correlates sample c + k with replica bit c. Finished sums leave in lane
 // order through an AND-OR bus registered at the east end. The band clock opens
-// one cycle before a pass with lanes in use reaches the band and closes once
-// the band has drained.
+// two cycles before a pass with lanes in use reaches the band and closes once
+// the band has drained. Below it, each segment of SEGMENT lanes has a clock
+// gate of its own, which runs only for passes that use a lane at or beyond
+// the segment and for the markers that entered the band while it ran.
 module ncm_group #(
   parameter int LANES = 32
 ) (
@@ -69,6 +71,14 @@ module ncm_group #(
   logic                     band_enable;
   logic                     band_clk;
 
+  logic                     marker_entering;
+  logic [COPIES-1:0]        segment_reach;
+  logic [COPIES-1:0]        segment_reload;
+  logic [DRAIN_BITS-1:0]    segment_drain [COPIES];
+  logic [DRAIN_BITS-1:0]    segment_drain_next [COPIES];
+  logic [COPIES-1:0]        segment_enable;
+  logic [COPIES-1:0]        segment_clk;
+
   logic [LANES-1:0]         enable_next;
   logic [COPIES-1:0]        segment_busy;
   logic signed [7:0]        sample_i [COPIES];
@@ -117,6 +127,7 @@ module ncm_group #(
   ) u_derotator (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .take           (take),
     .live           (live_1),
     .part_start     (in_part_start),
@@ -191,6 +202,9 @@ module ncm_group #(
   end
 
   // band clock gate
+  // The band opens a cycle before its first lane needs the clock, so that the
+  // segment gates' counters, which run on the band clock, can open segment 0
+  // in time.
   always_ff @(posedge clk) begin
     if (reset) begin
       drain <= '0;
@@ -201,7 +215,7 @@ module ncm_group #(
       end else if (drain != '0) begin
         drain <= drain - 1'b1;
       end
-      band_enable <= live_3 || drain != '0;
+      band_enable <= live_2 || live_3 || drain != '0;
     end
   end
 
@@ -212,6 +226,47 @@ module ncm_group #(
     .gated_clk   (band_clk)
   );
 
+  // segment clock gates
+  // A marker that enters lane 0 in cycle t sits in the last lane of segment s
+  // in cycle t + SEGMENT (s + 1), and a last marker raises that lane's done in
+  // the cycle after. Each marker that enters while the segment runs keeps it
+  // running that long, so a segment always stops empty: no marker, enable or
+  // done stays behind to wake up in a later pass. Markers that reach a
+  // stopped segment are dropped at its first lane. The gate opens for a pass
+  // that uses the segment or one beyond it, in time for the pass's first
+  // marker to reach lane 0. The counters run on the band clock and load only
+  // when their value changes, so they cost no clock power in an idle group or
+  // segment, nor while a pass holds them at their reload value. The band
+  // drain outlasts every counter.
+  assign marker_entering = first_4 || last_4;
+
+  for (genvar s = 0; s < COPIES; s++) begin : g_segment
+    localparam int REACH = s * SEGMENT;
+    localparam int SPAN = (REACH + SEGMENT < LANES ? REACH + SEGMENT : LANES) + 1;
+
+    assign segment_reach[s] = |mask[LANES-1:REACH];
+    assign segment_reload[s] = (live_3 && segment_reach[s]) || (marker_entering && segment_enable[s]);
+    assign segment_drain_next[s] = segment_reload[s] ? DRAIN_BITS'(SPAN)
+                                 : segment_drain[s] - DRAIN_BITS'(segment_drain[s] != '0);
+
+    always_ff @(posedge band_clk) begin
+      if (reset) begin
+        segment_drain[s] <= '0;
+        segment_enable[s] <= 1'b0;
+      end else if (segment_drain_next[s] != segment_drain[s]) begin
+        segment_drain[s] <= segment_drain_next[s];
+        segment_enable[s] <= segment_drain_next[s] != '0;
+      end
+    end
+
+    ncm_clock_gate u_segment_gate (
+      .clk         (band_clk),
+      .enable      (segment_enable[s] || reset),
+      .test_enable (scan_en),
+      .gated_clk   (segment_clk[s])
+    );
+  end
+
   // lanes
   assign chain_replica_i[0] = replica_i_4;
   assign chain_replica_q[0] = replica_q_4;
@@ -220,7 +275,7 @@ module ncm_group #(
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     ncm_lane u_lane (
-      .clk          (band_clk),
+      .clk          (segment_clk[k / SEGMENT]),
       .reset        (reset),
       .scan_en      (scan_en),
       .mask         (mask[k]),
