@@ -16,6 +16,7 @@ help:
 	@echo "make views-check views-check-selftest   the views against the signed-off layout, and the check's self-test"
 	@echo "make check-figures scan-shift xcheck power-ratios   the project's own checks of the final layout"
 	@echo "make loads      the segment-load check on the RTL, and loads-selftest"
+	@echo "make review-cases review-cases-selftest   the design review's directed cases, and their self-test"
 	@echo "make signoff    the level from synthesis to GDS, the sign-off run and the project's own checks"
 	@echo "make test       what CI runs"
 
@@ -46,11 +47,12 @@ include tools/power.mk
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/loads.mk
+include tools/review.mk
 
 # What CI runs, in order
 TEST_STAGES = function synth floorplan place equivalence early check-floorplan check-floorplan-selftest \
   scan-shift-placed scan-shift-placed-selftest xcheck-placed check-figures-selftest power-ratios-selftest \
-  loads loads-selftest pin-table-selftest
+  loads loads-selftest review-cases review-cases-selftest pin-table-selftest
 
 test: $(TEST_STAGES)
 

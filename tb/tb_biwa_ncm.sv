@@ -1788,6 +1788,93 @@ module tb_biwa_ncm;
     end
   endtask
 
+  // Segments that stop and reopen between passes of different widths, after idle and back to back
+  task automatic test_review_segments();
+    bit [31:0] seeds [$];
+    bit [31:0] cells [$];
+    int slots [$] = '{0, 1, 2, 3, 4, 5};
+
+    make_noise(12, 11);
+    place_beam(seeds, 0, 0, 1300, 4, 24'h000800, 3000, 34, 548);
+    place_beam(seeds, 4, 0, 3100, -3, 24'h003000, -4000, 34, 548);
+    place_beam(seeds, 8, 0, 4900, 6, 24'hFFE000, 2000, 34, 548);
+    place_beam(seeds, 12, 0, 6700, 2, 24'h001800, 1000, 34, 548);
+    place_beam(seeds, 16, 0, 8500, 60, 24'h000000, -5000, 34, 548);
+    place_beam(seeds, 17, 0, 11300, -50, 24'h002000, 5000, 34, 548);
+    place_beam(seeds, 20, 0, 14100, -5, 24'hFF0000, -3000, 34, 548);
+    bring_up(slots, seeds, 16'd9000, 4'd2, 4'd2);
+
+    cells.push_back(cell_word(0, 4'b0001, 0, LANES, 4, 1));
+    run_cells(cells, 20000);
+    expect_reports(1, "review_segments, full pass alone");
+
+    cells.delete();
+    cells.push_back(cell_word(1, 4'b0001, 0, 16, 4, 1));
+    cells.push_back(cell_word(2, 4'b0001, 0, LANES, 4, 1));
+    run_cells(cells, 20000);
+    expect_reports(2, "review_segments, 16 then full after idle");
+
+    cells.delete();
+    cells.push_back(cell_word(0, 4'b0001, 0, LANES, 4, 2));
+    cells.push_back(cell_word(3, 4'b0001, 0, 12, 2, 2));
+    cells.push_back(cell_word(5, 4'b0001, 0, 36, 4, 2));
+    run_cells(cells, 20000);
+    expect_reports(3, "review_segments, full, 12 and 36 back to back");
+
+    cells.delete();
+    cells.push_back(cell_word(4, 4'b0011, 1, 256, 4, 0));
+    cells.push_back(cell_word(5, 4'b0001, 0, 12, 3, 0));
+    run_cells(cells, 40000);
+    expect_reports(3, "review_segments, reacquisition beams back to back");
+  endtask
+
+  // Core reset at three points of a full pass, then a 16-lane pass and a full pass
+  task automatic test_review_core_reset();
+    bit [31:0] seeds [$];
+    bit [31:0] words [$];
+    int slots [$] = '{0, 1, 2};
+    int points [$] = '{5, 300, 560};
+    int cycle;
+
+    make_noise(12, 12);
+    place_beam(seeds, 0, 0, 1500, 3, 24'h000400, 2000, 34, 548);
+    place_beam(seeds, 4, 0, 5200, -2, 24'h002400, -3000, 34, 548);
+    place_beam(seeds, 8, 0, 9800, 5, 24'hFFD000, 4000, 34, 548);
+    bring_up(slots, seeds, 16'd9000, 4'd2, 4'd2);
+
+    foreach (points[i]) begin
+      words.delete();
+      words.push_back(cell_word(0, 4'b0001, 0, LANES, 4, 1));
+      words.push_back(run_word());
+      send_words(words);
+
+      // Cycle 0 is the cycle in which lane 0 of group 0 holds the pass's first marker.
+      @(posedge clk iff dut.g_group[0].u_group.first_4 === 1'b1);
+      cycle = -1;
+      while (cycle < points[i] - 1) begin
+        @(posedge clk);
+        cycle++;
+      end
+      $display("tb_biwa_ncm: review_core_reset, rst_n falls in cycle %0d of a full pass", cycle + 1);
+      core_reset_pulse(3);
+      wait_cycles(8);
+      if (run_active)
+        fail("run survived a core reset");
+
+      words.delete();
+      seed_words(words, 0, 18'(16 * (1500 + 3) + 5), 24'h000400);
+      seed_words(words, 4, 18'(16 * (5200 - 2) + 3), 24'h002400);
+      seed_words(words, 8, 18'(16 * (9800 + 5) + 9), 24'hFFD000);
+      send_words(words);
+      capture_snapshot();
+      words.delete();
+      words.push_back(cell_word(1, 4'b0001, 0, 16, 4, 1));
+      words.push_back(cell_word(2, 4'b0001, 0, LANES, 4, 1));
+      run_cells(words, 20000);
+      expect_reports(2, $sformatf("review_core_reset, after a reset in cycle %0d", points[i]));
+    end
+  endtask
+
   // Start
 
   initial begin
@@ -1964,6 +2051,8 @@ module tb_biwa_ncm;
       "edges": test_edges();
       "abort": test_abort();
       "commands": test_commands();
+      "review_segments": test_review_segments();
+      "review_core_reset": test_review_core_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
