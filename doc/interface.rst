@@ -111,9 +111,16 @@ Byte   Content
 The node forwards every byte on ``ring_out`` one ``ring_clk`` cycle later,
 with byte 0 decremented by one (modulo 256). It takes a frame whose byte 0
 arrives as zero. For a read it replaces byte 3 with the register's value; for
-a write it forwards byte 3 unchanged and sends the write to the core. Write
-frames for this node must start at least eight ``ring_clk`` cycles apart;
-closer ones can overrun the crossing, and the lost write sets ``overrun``.
+a write it forwards byte 3 unchanged and sends the write to the core.
+
+The crossing is busy for five ``ring_clk`` cycles after the edge that takes a
+write frame's last byte. A write frame whose last byte comes six or more
+cycles after the previous write frame's last byte is always taken. At five
+cycles or fewer it is always dropped and sets ``overrun``. With ``clk`` at
+941 ps the round trip through the core ends well inside each ring cycle, so
+there is no spacing at which the outcome is free. For example, back-to-back
+write frames of four bytes each overrun, and frames with two idle cycles
+between them are taken.
 
 Registers
 ---------
@@ -166,23 +173,61 @@ Ring write and RUN at about the same time                  The order is free: th
                                                            byte at the latest).
 Window reaching past sample 0 or sample 16,383             Samples outside the snapshot read as zero.
 CELL for a cell already in the list                        The new entry replaces the old one.
-Core reset during a ring transfer                          The core keeps acknowledging; a write that reaches it in reset, or
-                                                           at the fourth or fifth edge after the reset input rises, is
-                                                           dropped, and none is repeated after the reset.
-Ring reset during a ring transfer                          The frame is lost; a write already requested may or may not reach
-                                                           the core (order free), and none is repeated.
-Core out of reset before the ring has taken its reset      No write crosses while ``ring_rst_n`` is low. The core takes ring
-                                                           writes from two to three ``clk`` cycles after the fourth
-                                                           ``ring_clk`` edge after ``ring_rst_n`` rises, so a write frame
-                                                           sent from that edge on is taken.
+Core reset during a ring transfer                          The core keeps acknowledging, and a write that reaches it in reset
+                                                           is dropped (see Resets and the ring crossing). None is repeated.
+Ring reset during a ring transfer                          The frame is lost. A write already requested is taken or dropped
+                                                           as Resets and the ring crossing gives, and none is repeated.
 Core reset during a capture                                The capture ends and the snapshot-complete flag is cleared; later
                                                            samples are ignored until the next ``dfe_first``.
 Core reset during a run                                    The run and its unsent reports are lost; updates already written
                                                            stay.
-A transfer at a reset edge                                 Not taken at any edge at which its domain is in reset (ready and
-                                                           valid outputs low); taken as usual from the fourth edge after the
-                                                           reset input rises.
+A transfer at a reset edge                                 See Resets and the ring crossing.
 =========================================================  ===================================================================
+
+Resets and the ring crossing
+----------------------------
+
+Each reset input is asynchronous and is counted in edges of its own domain's
+clock. We call e_a the first rising edge after the input falls and e_r the
+first rising edge after it rises. A pulse that falls and rises between two
+edges has e_a = e_r. Edges are numbered from there, so the fourth edge after
+the input rises is e_r + 3.
+
+==========================================  ==================================================================
+Event                                       Outcome
+==========================================  ==================================================================
+Domain registers                            Take their reset values at every edge from e_a + 2 to e_r + 3.
+                                            Any pulse, even one between two edges, gives at least two.
+Ports of the domain                         ``cmd_ready`` and ``rpt_valid`` (core) and ``ring_out_valid``
+                                            (ring) are low from just after e_a + 1 until just after e_r + 3.
+                                            DFE samples and ring bytes offered in that time are dropped.
+                                            A transfer offered at e_r + 4 is taken as usual.
+Ring frames after a ring reset              A frame whose first byte comes at e_r + 4 or later is taken. Bytes
+                                            up to e_r + 3 are dropped, so a frame begun by then is lost and
+                                            the controller starts a new one.
+Ring write against a ring reset             A write frame whose last byte is taken at e_a or later is dropped.
+                                            One whose last byte was taken more than one ``clk`` cycle before
+                                            ``ring_rst_n`` fell is taken. In between the order is free.
+Ring write against a core reset             Counted in ``clk`` edges of the core reset. Let c be the first
+                                            ``clk`` edge after the ``ring_clk`` edge that takes the frame's
+                                            last byte. The write is taken if c is e_a - 2 or earlier, or
+                                            e_r + 4 or later, and dropped if c lies from e_a to e_r + 2. At
+                                            c = e_a - 1 and c = e_r + 3 the order is free.
+==========================================  ==================================================================
+
+The replica staging is cleared by a core reset, so a ``RDATA`` or ``RSEL``
+write taken just before e_a is lost with it. The guard that gives these
+outcomes is described in the specification ("Biwa-NCM specification",
+Configuration ring).
+
+At power-up both reset inputs must be asserted, ``rst_n`` for at least six
+``clk`` rising edges and ``ring_rst_n`` for at least three ``ring_clk``
+rising edges, each with its clock running. The simplest way is to hold both
+low from power-on. Once both have been asserted, they may be released in
+either order. A ring reset that is first asserted after ``rst_n`` has been
+released is outside this rule: the ring's registers are then unknown while
+the core already takes ring writes. Ring bytes are sent only once both
+domains are out of reset.
 
 Integration
 -----------
@@ -191,10 +236,8 @@ The macro is one flat level, ``biwa_ncm``, with its pins on the edges that
 face its neighbours: DFE on the west, the measurement controller on the east,
 the ring on the north, clock, resets and scan on the south.
 
-At power-up ``rst_n`` is held low for at least six ``clk`` rising edges and
-``ring_rst_n`` for at least three ``ring_clk`` rising edges, with both clocks
-running. The two resets may be asserted and released in either order. Ring
-bytes are sent only once both domains are out of reset.
+The power-up sequence of the two resets is given in Resets and the ring
+crossing.
 
 The scan ports are for the test controller; in mission mode ``scan_en`` and
 ``scan_mode`` must be tied low. The RTL ties ``scan_out`` low, while in the

@@ -154,16 +154,23 @@ With back-to-back passes they are 2 (255 + N) cycles apart: 574 at N = 32.
 Lane timing
 ~~~~~~~~~~~
 
-In stream cycle c of a part, every lane of group g receives the derotated
-sample y_g(c), registered once at the group head and broadcast through a
-buffer tree. The replica bits travel lane to lane through a register chain,
-so lane k receives replica bit n in cycle c = k + n and accumulates
+Cycles of a pass are counted in the lanes' frame. Cycle 0 is the cycle in
+which lane 0 holds the pass's first marker and replica bit 0, E_x is the edge
+that ends cycle x, and the pass of width W_p lasts m' = 510 + 2 W_p cycles, so
+the next pass's cycle 0 is this pass's cycle m'. In stream cycle c of a part,
+every lane of group g receives the derotated sample y_g(c), registered once at
+the group head and broadcast through a buffer tree. The replica bits travel
+lane to lane through a register chain, so lane k receives replica bit n in
+cycle c = k + n and accumulates
 
     A_k = sum over n = 0..255 of y_g(k + n) * conj(r(n))
 
 starting k cycles after lane 0. If the sample bus ever takes a pipeline
-register inside a band, the replica chain takes a matching register at the
-same lane boundary, so every lane keeps its offset.
+register inside a band, the replica chain and the marker chain each take a
+matching register at the same lane boundary, so every lane keeps its offset.
+A marker then takes one cycle more to leave each segment beyond that
+boundary, so those segments' counters load 8 (s + 1) + 2 instead of
+8 (s + 1) + 1 (see Segment clock gates). No band has such a register today.
 
 Lane k finishes its PSS sum in cycle 255 + k and starts its SSS sum in cycle
 255 + W_p + k of the pass, so each lane has W_p - 1 idle cycles between the
@@ -178,20 +185,29 @@ Lane enables and the mask
 Each group has a chain of one-bit registers beside the replica chain that
 carries the accumulate window (1 for the 256 cycles of each part) and its
 first-cycle and last-cycle markers, one lane per cycle. The pass's mask is
-held as N bits in a register at the group head, loaded at the pass's first
-stream cycle and held for the whole pass. Lane k takes mask bit k when the
-first-cycle marker of a window reaches it and keeps it until that window's
-last cycle, so a lane takes the mask of the pass whose window it is in.
+held as N bits in a register at the group head, loaded when the pass starts
+at the head and held for the whole pass. A lane arms at the edge that takes a
+window's first marker, with mask bit k as its enable, and disarms at the edge
+after the one that takes the window's last marker, which is the edge that
+raises done. So a lane takes the mask of the pass whose window it is in, and
+the bit is cleared at every window's end. An unarmed lane ignores the last
+markers that pass through it: it does not accumulate and raises no done.
 
 The window chain runs through every lane of a running segment, masked or not
 (see Clock gating for the segments that stop), so the SSS window of a short
 pass reaches lanes W_p to N-1 after the next pass has begun where their
-segments run. Those
-lanes sampled a zero mask bit when that window arrived, and the last lane
-samples its SSS mask bit in cycle 254 + W_p + N, before the next pass starts
-in cycle 510 + 2 W_p. A short pass followed by a wide one therefore never
-opens a lane early, and lanes beyond a short window stay closed. The last
-lane's SSS sum ends in the last cycle of the pass.
+segments run. Those lanes sampled a zero mask bit when that window arrived,
+and the last lane samples its SSS mask bit in cycle 254 + W_p + N, before the
+next pass starts in cycle m'. A short pass followed by a wide one therefore
+never opens a lane early, and lanes beyond a short window stay closed.
+
+A segment that reopens can receive only the tail of a window whose first
+marker it dropped while stopped. For example, after a full pass, idle, and a
+16-lane pass followed by a full one, segments 2 to 4 reopen in cycle m' - 1,
+when lane 15 holds the 16-lane pass's SSS last marker. Lanes 16 to 39 take it
+in cycles 542 to 565, but they disarmed at the end of the full pass, so they
+neither accumulate nor raise done. The last lane's SSS sum ends in the last
+cycle of the pass.
 
 A mask bit that travelled down the chain with the window would give every
 lane of a pass the same bit, since lane k samples in cycle k the bit that
@@ -400,16 +416,22 @@ reset is not taken as a new one.
 
 The ring guard keeps the core from taking a request that the ring registers
 have not yet reset. The ring's reset synchronizer has a third flop, the release
-flag, which its reset input clears asynchronously and which rises one
-``ring_clk`` edge after the ring's synchronous reset falls, at edge e_r + 4
-(see Reset of each domain). The core synchronizes the flag with two flops that
-core reset clears, so a core in reset or just out of it takes the ring to be in
-reset. The guard is open while the synchronized flag is high. It closes two to
-three ``clk`` cycles after ``ring_rst_n`` falls, which is known at once even
-when the ring registers are not, and it opens two to three ``clk`` cycles
-after edge e_r + 4. A write frame sent from edge e_r + 4 on raises its request
-at edge e_r + 7 at the earliest, so the guard is open before that request
-arrives and no write is lost to it.
+flag, which its reset input clears asynchronously. Its D input is the second
+synchronizer flop ANDed with the inverted domain reset, so the flag stays low
+for any pulse length until it rises at ring edge e_r + 4, one edge after the
+ring's synchronous reset falls. The core synchronizes the flag with an
+``ncm_sync`` that core reset clears, so a core in reset or just out of it
+takes the ring to be in reset. The guard is open while the synchronized flag
+is high. It closes two or three ``clk`` edges after ``ring_rst_n`` falls,
+which is known at once even when the ring registers are not, and opens two or
+three ``clk`` edges after ring edge e_r + 4. A write is taken when the core
+first samples its request before it samples the flag low, and from core edge
+e_r + 4 on after a core reset. The outcomes at the ports are given in the
+interface ("Biwa-NCM interface", Resets and the ring crossing).
+
+Note that the flag crosses as a level, not as a four-phase handshake, and the
+core's acknowledge has no reset. Both depart from the plan and are recorded in
+the design review.
 
 The guard was added after the RTL freeze, because the four-state check found
 a stray replica write when the core ran beside an unreset ring ("Biwa-NCM
@@ -418,8 +440,9 @@ reset until the ring registers had taken theirs.
 
 The ring side waits for the acknowledge to fall before it raises a new
 request. A write frame that completes while the crossing is still busy is
-dropped, and the sticky ``overrun`` bit of ``STATUS`` is set. A write reaches
-the core's registers within 40 ns of its frame's last byte.
+dropped, and the sticky ``overrun`` bit of ``STATUS`` is set. The spacing
+that is always taken is given in the interface (Ring frames). A write
+reaches the core's registers within 40 ns of its frame's last byte.
 
 Replica writes
 ~~~~~~~~~~~~~~
@@ -464,56 +487,47 @@ everywhere, so both assertion and release are synchronous to the domain's
 clock and timed. The ready and valid outputs are gated combinationally by the
 same reset.
 
-Let e_a be the first rising edge of the domain's clock after its reset input
-falls and e_r the first rising edge after it rises. The domain's registers
-take their reset values at every edge from e_a + 2 to e_r + 3 inclusive. A
-reset pulse of any length, even one between two edges, gives at least two
-such edges. From just after edge e_a + 1 until just after e_r + 3:
-
-* ``cmd_ready`` and ``rpt_valid`` are low (core), ``ring_out_valid`` is low
-  (ring), so no transfer is taken at an edge at which the logic behind the
-  port is in reset;
-* DFE samples (core) and ring bytes (ring) are dropped.
-
-A transfer offered at e_r + 4 is taken as usual. In ``shift`` mode
-``scan_mode`` holds both synchronized resets inactive and the synchronizers'
-clears off.
+The edges at which each domain takes its reset, and what the ports do around
+them, are given in the interface ("Biwa-NCM interface", Resets and the ring
+crossing), with e_a and e_r counted there. In ``shift`` mode ``scan_mode``
+holds both synchronized resets inactive and the synchronizers' clears off.
 
 Power-up
 ~~~~~~~~
 
-At power-up ``rst_n`` must be held low for at least six ``clk`` rising edges
-and ``ring_rst_n`` for at least three ``ring_clk`` rising edges, with both
-clocks running. The two resets may be asserted and released in either order,
-and neither needs the other's clock. The controller sends ring bytes only after
-both domains are out of reset.
-
-The core takes no ring write while ``ring_rst_n`` is low or until the release
-flag has risen after it. Before the ring reset is asserted at all, the ring
-registers hold whatever they powered up with, and the release flag rises by
-itself within five ``ring_clk`` edges. Such a ring raises no request without
-ring bytes, and a request that it holds high from power-up is acknowledged by
-the core and not taken, because the core writes only on a rising edge of the
-synchronized request.
+Both resets must be asserted at power-up, each for its stated number of
+edges of its own clock with the clock running, and may then be released in
+either order. The rule is given once in the interface (Resets and the ring
+crossing). It is not an order rule: what it excludes is a ring reset first
+asserted after the core has left its reset. Before the ring reset is asserted
+at all, the ring registers hold whatever they powered up with, and the release
+flag rises by itself within five ``ring_clk`` edges. The guard then opens on a
+request that may be unknown, and in a four-state simulation the core's write
+enable is unknown.
 
 A core reset alone clears the scheduler (cell list, run, a half-received SEED),
-the capture and the snapshot-complete flag, the report slots, the energy unit
-and the replica staging (byte position, word address and memory select). A
+the capture and the snapshot-complete flag, the report slots, the energy unit,
+the replica staging (byte position, word address and memory select) and the
+groups' control state. In each group that is the pass and band state at the
+head, the derotator's valid stages, the marker chain, every lane's enable and
+done, the segment counters and enables, and the band enable. Every hand-placed
+clock gate is open in reset, so these synchronous resets reach registers
+behind a stopped gate. The head mask register has no reset, since it is read
+only with a first marker, and a pass start loads it first. A
 run in progress is lost with its unsent reports; beams whose context was
 already written keep the update. The snapshot, replica and context SRAMs keep
 their contents, and so do the configuration registers, which have no reset:
 after power-up the controller writes the configuration and the replicas and
 seeds each beam before the first run. The ring crossing's acknowledge keeps
 following the ring's request, so a ring write in flight completes its
-handshake and is dropped if it reaches the core during the reset. Because the
-ring guard is cleared with the core, a request first sampled by the core at
-any edge from e_a to e_r + 3 is dropped, and one sampled from e_r + 4 on is
-taken.
+handshake and is dropped if it reaches the core during the reset. The ring
+guard is cleared with the core, so a request first sampled by the core at any
+edge from e_a to e_r + 3 is dropped, and one sampled from e_r + 4 on is taken.
 
 A ring reset alone clears the ring node: the frame byte count, the output
 register, the crossing request and the overrun bit. A frame in progress is
-lost. In the core only the ring guard reacts: it closes while the ring is in
-reset and opens again after edge e_r + 4. A request that was high falls, and
+lost. In the core only the ring guard reacts, closing and opening as
+Configuration ring describes. A request that was high falls, and
 the core's acknowledge follows it down, guard open or not, so the handshake
 always ends idle on both sides.
 
@@ -541,21 +555,31 @@ masked. The segment clock gate stops them.
 
 Segment s holds lanes 8s to 8s + 7. Its gate has a drain counter and an
 enable register at the group head, both reset to zero and both on the band
-clock, so they draw no clock power while the group is idle. The counter is
-loaded with 8 (s + 1) + 1 in every cycle in which
+clock, so they draw no clock power while the group is idle. The head's pass
+valid is delayed in four stages, ``live_1`` to ``live_4``, alongside the
+derotator, and ``live_3`` is high from cycle -2 to cycle m' - 3 of a pass.
+The counter is loaded with min(8 (s + 1), N) + 1 in every cycle in which
 
-* a pass is in flight (``live_3``) whose mask has a bit set at lane 8s or
-  beyond, or
+* ``live_3`` is high and the pass's mask has a bit set at lane 8s or beyond,
+  or
 * the segment runs and a first or last marker enters lane 0,
 
-and otherwise counts down to zero. It loads only when its value changes. The enable
-register is set while the next counter value is not zero, so it leads the
-segment's lanes by one cycle. The band opens one cycle earlier than its lanes
-need, so that segment 0 can open in time for the first marker. A
-marker that enters lane 0 in cycle t sits in lane 8s + 7 in cycle
-t + 8 (s + 1), and a last marker raises that lane's done in the following
-cycle, so the segment keeps running until every marker that entered while it
-ran has left it.
+and otherwise counts down to zero. It loads only when its value changes. The
+enable register is set while the next counter value is not zero, so it leads
+the segment's lanes by one cycle. For the first pass after reset or idle the
+counter loads in cycle -2 and the segment's clock passes from edge E_-1, the
+edge at which lane 0 takes the first marker. A marker that enters lane 0 in
+cycle t sits in lane 8s + 7 in cycle t + 8 (s + 1), and a last marker raises
+that lane's done in the following cycle, so the segment keeps running until
+every marker that entered while it ran has left it. The last segment holds
+only lanes 8s to N - 1, which is why its load is cut at N + 1.
+
+The band enable is a register set while ``live_2`` or ``live_3`` is high and
+while the band's drain counter is not zero. The counter is loaded with N + 4
+in every cycle of ``live_3``, so the band opens in cycle -2, one cycle earlier
+than the lanes need, and the counters on its clock can open segment 0 in
+time. After a pass followed by idle the band enable is low from cycle
+m' + N + 3 (633 after a full pass at N = 40).
 
 The rule gives four properties, which the design relies on:
 
@@ -566,16 +590,20 @@ The rule gives four properties, which the design relies on:
   belong to a pass that uses no lane there, so the lanes would have taken a
   zero mask bit from them anyway.
 * A wide pass that follows a narrow one back to back finds every segment it
-  uses open two cycles after its first stream cycle, before its first marker
-  reaches lane 0.
+  uses loaded in its cycle -2 and running from edge E_-1, so its first marker
+  reaches each segment's first lane while the segment runs.
 * The last marker of a wide pass that is still travelling east when a narrow
   pass starts keeps its segments running. So does the first marker of the
   narrow pass, which follows it into those segments during the drain. For
   example, after a pass of 40 lanes, the first marker of a pass of 16 lanes
   passes through segments 2 to 4 before they stop.
 
-The counter stays within the band's drain (N + 4 cycles), so a segment never
-needs its clock while the band is stopped. The first layout with segment
+A counter loaded in the cycle after the band's last load must reach zero by
+the band's last edge, so the load must not exceed N + 4. With
+min(8 (s + 1), N) + 1 it is at most N + 1 for every N from 24 to 40. The
+uncut load 8 (s + 1) + 1 would exceed it when N mod 8 is 1 to 4 (41 against
+40 at N = 36), and a segment would then need its clock while the band is
+stopped. The first layout with segment
 gates kept the counters on the core clock, where their 140 flops ran in every
 cycle and cost idle power, which is why they moved to the band clock. The segment-load check binds an
 assertion into every group that a segment whose clock does not pass an edge
