@@ -160,6 +160,146 @@ Second review
        beam's first pass and waits while none is free.
      - ``test=backpressure``.
 
+Review of the changed sections
+------------------------------
+
+The sections on the configuration ring, replica writes, clocks and resets,
+power-up, the interface's reset rules, lane timing, lane enables and the
+segment clock gates were reviewed again after the ring guard and the segment
+gates were added, from the requirements, the plan and those sections alone.
+Each case was simulated on the RTL. None is a fault of the RTL, so every fix
+is in the text. The directed cases run in ``make review-cases``, and
+``make review-cases-selftest`` runs each on a faulty copy of the RTL, or on a
+late ring reset, which must fail. Both are in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A segment that reopens takes the tail of the previous pass's SSS
+       window (full, idle, 16 lanes, full), and lanes 16 to 39 would add a
+       sample to old sums and raise done, since the text did not say the mask
+       bit is cleared at a window's end.
+     - rework if in the RTL; text only
+     - The RTL already disarms a lane one edge after its last marker, and an
+       unarmed lane neither accumulates nor raises done. The specification
+       now says so, with the example.
+     - ``review_segments``: full alone, 16 then full, full, 12 and 36, and two
+       reacquisition beams back to back, every report against the model. A
+       checker in every lane fails on accumulation or done without a first
+       marker. Tails reached reopened lanes 56 to 96 times per group. It fails
+       on a lane that keeps its mask bit.
+   * - C2
+     - When a segment loads was not defined, ``live_3`` was not defined,
+       "stream cycle" had two meanings and the band's closing rule was not
+       given.
+     - minor, text
+     - Cycles are counted from cycle 0 in the lanes' frame. The segment loads
+       in cycle -2 and runs from E_-1, and the band enable is low from
+       m' + N + 3 after a pass followed by idle.
+     - ``review_segments``: the checker fails if a pass's first marker reaches
+       a stopped segment that it uses. It measured the band closing in cycle
+       633 after a full pass.
+   * - C3
+     - A ring reset pulse between two edges would let the release flag rise
+       at e_r and reopen the guard early if the flag followed the synchronous
+       reset alone.
+     - rework if in the RTL; text only
+     - The flag's D input is already the second synchronizer flop ANDed with
+       the inverted reset. The specification now says so.
+     - ``flag``: pulses of 2, 15 and 30 ns. The flag rises at e_r + 4 in
+       each, the guard opens 1.1 to 1.6 ns later, and frames ending at e_a
+       and e_a + 1 are dropped. It fails on a flag that follows the reset
+       alone.
+   * - C4
+     - A ring reset first asserted after the core has left its reset leaves
+       the ring unknown while the guard is open, and the core's write enable
+       is unknown in four states.
+     - rework, text
+     - Both resets must be asserted at power-up, each for its number of edges
+       of its own clock, and may be released in either order.
+     - ``power_core_first`` and ``power_ring_first`` from an unknown start
+       with both resets low at time 0: no unknown write strobe, no stray
+       write. ``power_ring_late`` breaks the rule and fails, with 201 unknown
+       write strobes.
+   * - C5
+     - The guard rule was stated six times and two ways of counting edges
+       disagreed: the interface's "fourth edge" was e_r + 3, where ring bytes
+       are dropped.
+     - minor, text
+     - Each rule is stated once in the interface, in port terms and with the
+       bands where the order is free. The specification refers to it.
+     - ``flag``: frames starting at e_r + 3 and e_r + 4. ``core``: a request
+       first sampled at each edge from e_r + 2 to e_r + 6 and from e_a - 3 to
+       e_a + 1. ``ring_fall``: ``ring_rst_n`` falling from 3 ns before to 4.5
+       ns after the last byte's edge.
+   * - C6
+     - The core-reset list left out the groups' control state, so a marker
+       could freeze in a stopped segment after a reset in mid-pass.
+     - minor, text
+     - The group control state is added to what a core reset clears.
+     - ``review_core_reset``: resets in cycles 5, 300 and 560 of a full pass,
+       then a 16-lane pass and a full pass against the model, with the
+       segment-load check bound in. It fails on lanes whose markers have no
+       reset.
+   * - C7
+     - The last segment's load 8 (s + 1) + 1 exceeds the band drain of N + 4
+       when N mod 8 is 1 to 4.
+     - minor, text
+     - The RTL already loads min(8 (s + 1), N) + 1, and the text now gives
+       that.
+     - ``span``: every segment's load against the drain for N = 24 to 40. It
+       fails on the uncut load at N = 25 to 28 and 33 to 36.
+   * - C8
+     - A pipeline register inside a band would need a matching register in
+       the marker chain too, and then a longer drain.
+     - minor, text
+     - The rule now covers the marker chain and a load of 8 (s + 1) + 2
+       beyond the register.
+     - None, since no band has such a register.
+   * - C9
+     - The crossing's busy time was not given.
+     - minor, text
+     - A write frame six or more ring cycles after the previous one's last
+       byte is taken, and one at five or fewer overruns. There is no free band
+       at 941 ps.
+     - ``spacing``: spacings of 4 to 8 cycles, five times each, with the
+       writes and ``overrun`` checked. It fails on a node that does not wait
+       for the acknowledge to fall.
+   * - C10
+     - Two departures from the plan were not recorded: the release flag
+       crosses as a level, and the core's acknowledge has no reset.
+     - minor
+     - Recorded below. The flag's synchronizer is already an ``ncm_sync``.
+     - The crossings are covered by ``core``, ``ring_fall`` and ``flag``.
+       The sign-off crossings check was not run for this review.
+
+Departures from the plan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan asks for every crossing to be a four-phase handshake through
+``ncm_sync`` with both sides reset to idle. Two crossings differ:
+
+* The ring's release flag crosses to the core as a level through an
+  ``ncm_sync`` that core reset clears. A level is enough because the flag
+  only opens or closes the guard, and every write still needs its own
+  handshake.
+* The core's acknowledge of the ring request has no reset, so that a ring
+  write in flight completes its handshake during a core reset instead of
+  being repeated (S3).
+
+The status bits from the core to the ring also cross as levels, each through
+its own ``ncm_sync``.
+
+A ring write during a core reset is acknowledged and lost without trace in
+``STATUS``. A sticky bit would show it. No bit was added.
+
 Notes for the flow
 ------------------
 
