@@ -193,8 +193,9 @@ late ring reset, which must fail. Both are in CI.
      - ``review_segments``: full alone, 16 then full, full, 12 and 36, and two
        reacquisition beams back to back, every report against the model. A
        checker in every lane fails on accumulation or done without a first
-       marker. Tails reached reopened lanes 56 to 96 times per group. It fails
-       on a lane that keeps its mask bit.
+       marker. It counted 56 to 96 last markers per group at unarmed lanes,
+       masked lanes included, so the count does not single out the reopened
+       segments. It fails on a lane that keeps its mask bit.
    * - C2
      - When a segment loads was not defined, ``live_3`` was not defined,
        "stream cycle" had two meanings and the band's closing rule was not

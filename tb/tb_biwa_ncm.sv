@@ -1829,6 +1829,8 @@ module tb_biwa_ncm;
   endtask
 
   // Core reset at three points of a full pass, then a 16-lane pass and a full pass
+  localparam int PASS_AFTER_RUN = 25;
+
   task automatic test_review_core_reset();
     bit [31:0] seeds [$];
     bit [31:0] words [$];
@@ -1848,14 +1850,15 @@ module tb_biwa_ncm;
       words.push_back(run_word());
       send_words(words);
 
-      // Cycle 0 is the cycle in which lane 0 of group 0 holds the pass's first marker.
-      @(posedge clk iff dut.g_group[0].u_group.first_4 === 1'b1);
-      cycle = -1;
-      while (cycle < points[i] - 1) begin
-        @(posedge clk);
+      // The pass's cycle 0 comes a fixed number of cycles after the RUN word is taken. The segment checks
+      // of the review cases report the cycle in which the reset reached the groups.
+      while (!run_active)
+        @(negedge clk);
+      cycle = int'(core_edge - run_take_edge);
+      while (cycle < points[i] + PASS_AFTER_RUN) begin
+        @(negedge clk);
         cycle++;
       end
-      $display("tb_biwa_ncm: review_core_reset, rst_n falls in cycle %0d of a full pass", cycle + 1);
       core_reset_pulse(3);
       wait_cycles(8);
       if (run_active)

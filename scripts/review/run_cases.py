@@ -78,7 +78,7 @@ def judge(case, code, text):
             if any(int(value) for value in match.groups()):
                 failures.append(match.group(0))
         if case == "review_segments" and not any(int(match.group(2)) for match in arms):
-            failures.append("no window tail reached a reopened segment, so the case was not made")
+            failures.append("no last marker reached an unarmed lane, so a stray done could not have been seen")
         if code != 0 and not failures:
             return f"the checks passed but the simulator exited {code}", failures
         return None, failures

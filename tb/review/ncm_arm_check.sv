@@ -83,8 +83,8 @@ module ncm_arm_check #(
     end
   end
 
-  // Cycle 0 is the cycle in which lane 0 holds a pass's first marker, one after live_4 rises. For a pass followed by idle, note the
-  // first cycle in which the band enable is low.
+  // Cycle 0 is the cycle in which lane 0 holds a pass's first marker, one after live_4 rises. Note the
+  // first cycle in which the band enable is low after a pass, and the cycle in which a reset arrives.
   always @(posedge clk) begin
     if (checking && head_live === 1'b1 && !live_before) begin
       pass_cycle = -1;
@@ -94,6 +94,13 @@ module ncm_arm_check #(
       pass_cycle++;
     end
     live_before = head_live === 1'b1;
+    if (reset === 1'b1 && reset_1 === 1'b0 && pass_open) begin
+      $display("REVIEW RESET: %m reset reaches the group in cycle %0d of a pass of %0d lanes", pass_cycle,
+               pass_width);
+    end
+    if (reset === 1'b1) begin
+      pass_open = 0;
+    end
     if (checking && pass_open && band_enable === 1'b0 && pass_cycle > 0) begin
       pass_open = 0;
       if (band_close_cycle < 0) begin
