@@ -1,23 +1,43 @@
 # Input port buffers at their pins
-# The placer pulls each port buffer (or the inverter that repair put in its place) toward its loads, so a scan input reached its buffer over up to
+# The placer pulls each port buffer toward its loads, so a scan input reached its first cell over up to
 # 108 um of unbuffered wire. The timing model then misjudges the input slew on that wire, and the
-# block's port timing would depend on where the placer left the buffer. Each port buffer is moved to
-# its pin, and the port net is kept out of repair so that nothing is inserted ahead of the buffer.
+# block's port timing would depend on where the placer left the buffer. Each input gets a buffer at its
+# pin: the port buffer itself is moved there, and where repair has put an inverter or several loads on
+# the port net, a new buffer goes between the pin and them. The port net is then kept out of repair,
+# so that nothing is inserted ahead of the buffer. Clock inputs are left to the clock tree.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
 set moved 0
+set added 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT"} {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
     continue
   }
   set net [$bterm getNet]
   set loads [$net getITerms]
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set inst [[lindex $loads 0] getInst]
-  if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
-    continue
+  set first [lindex $loads 0]
+  if {[llength $loads] == 1 && [regexp {^BUFx} [[[$first getInst] getMaster] getName]]} {
+    set inst [$first getInst]
+    incr moved
+  } else {
+    set name [regsub -all {[][]} [$bterm getName] _]
+    set inst [odb::dbInst_create $block $port_buffer port_buffer_$name]
+    set inner [odb::dbNet_create $block port_net_$name]
+    foreach load $loads {
+      $load disconnect
+      $load connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+    incr added
   }
 
   set pin [$bterm getBBox]
@@ -29,6 +49,6 @@ foreach bterm [$block getBTerms] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set_dont_touch [get_nets [$net getName]]
-  incr moved
 }
-utl::info FLW 930 "Moved $moved input port buffers to their pins."
+global_connect
+utl::info FLW 930 "Input ports buffered at their pins: $moved port buffers moved, $added buffers added."
