@@ -22,8 +22,9 @@ Run                 What it checks
 ``backpressure``    ``rpt_ready`` low for 2,000 cycles, then random
 ``core_reset``      ``rst_n`` alone in mid-run and mid-capture, transfers at the entry edge and in
                     the first cycle after, a ring write across the reset
-``power_up``        the core released first while the ring keeps its start state, the ring reset
-                    later, then a short run on slots 0 and 1 and every ``ring_reset`` case
+``power_up``        both resets asserted at power-up, the core released first while the ring
+                    holds its reset from its start state, the ring released later, then a short
+                    run on slots 0 and 1 and every ``ring_reset`` case
 ``ring_config``     replica writes to an unused slot and gain and coefficient writes during a
                     run, ``STATUS``, overrun, and the two order-free cases below
 ``edges``           windows past sample 0 and past sample 16,383
@@ -106,6 +107,13 @@ copy of the configuration unit that copies the staged registers 16 cycles
 after the RUN is taken fails the RUN sweep, whose RUNs before the last byte
 then report with the new gains. A copy of the bench whose model takes the
 wrong new word fails the replica case on every beam that saw the new word.
+
+``power_up`` asserts both resets at power-up, as the specification's
+power-up rule requires, and holds the ring in reset for 20 ring cycles after
+the core has left its reset. Only ``+ring_junk`` still asserts the ring reset
+late, which the rule does not allow. The figures below were taken with the
+earlier form of the run, in which the ring reset was asserted only after the
+core had left its reset.
 
 ``power_up`` passes on the RTL before the ring guard as well. In the
 four-state simulator it passed from an unknown start, from a zero start and

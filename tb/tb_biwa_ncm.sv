@@ -793,11 +793,12 @@ module tb_biwa_ncm;
     ring_exit_edge = ring_edge + 1;
   endtask
 
-  // The core leaves reset while the ring still holds its power-up state, and the ring reset comes later with the
-  // core running. With +ring_junk, which the interface does not allow, bytes shaped as RDATA and RSEL writes to
-  // this node reach the unreset ring meanwhile, so a core that takes a write from it fails the run. A fifth byte
-  // after each frame moves the node's byte count by one, so two of the eight frames line up with it from any
-  // start state. The monitor ignores these bytes.
+  // Both resets fall at power-up, and the core leaves reset first while the ring holds its reset, so the ring
+  // registers keep their start state until their first edges in reset. With +ring_junk, which the interface
+  // does not allow, the ring reset is asserted only later, and bytes shaped as RDATA and RSEL writes to this node
+  // reach the unreset ring meanwhile, so a core that takes a write from it fails the run. A fifth byte after
+  // each frame moves the node's byte count by one, so two of the eight frames line up with it from any start
+  // state. The monitor ignores these bytes.
   task automatic power_up_core_first();
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
@@ -814,8 +815,10 @@ module tb_biwa_ncm;
       repeat (3) @(negedge ring_clk);
     end
     repeat (20) @(negedge ring_clk);
-    ring_reset_begin();
-    repeat (4) @(negedge ring_clk);
+    if (ring_junk) begin
+      ring_reset_begin();
+      repeat (4) @(negedge ring_clk);
+    end
     ring_reset_end();
     while (!ring_armed)
       @(negedge clk);
@@ -1936,7 +1939,7 @@ module tb_biwa_ncm;
     reports_taken = 0;
     unexpected_reports = 0;
     ring_edge = 0;
-    ring_entry_edge = core_first ? NEVER : 1;
+    ring_entry_edge = core_first && ring_junk ? NEVER : 1;
     ring_exit_edge = NEVER;
     ring_armed = 0;
     ring_position = 0;
@@ -2009,7 +2012,7 @@ module tb_biwa_ncm;
       begin
         #0.2;
         rst_n = 1'b0;
-        ring_rst_n = core_first;
+        ring_rst_n = core_first && ring_junk;
       end
       forever begin
         #(clock_low - 0.005);
