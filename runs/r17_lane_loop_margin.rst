@@ -1,5 +1,5 @@
-Lane-loop setup slack: a fixed setup margin at the global-route repair
-======================================================================
+r17: lane-loop setup slack, a fixed setup margin at the global-route repair
+===========================================================================
 
 On the RTL of commit 77ad09b the sign-off setup slack at SS was +72.6 ps
 on the r10 layout, +20.4 ps on r13 and +39.3 ps on r15. We rebuilt the
@@ -112,7 +112,7 @@ extraction (groups 0 to 3 at 70.9, 72.3, 80.0 and 68.8 ps), where r13
 had ended at +19.4 ps. With either tree the lane loop now ends at +56 ps
 or more, where it ended at +19.4 and +35.7 ps without the margin.
 
-.. image:: ../pictures/lane_margin_routed.png
+.. image:: pictures/lane_margin_routed.png
    :width: 600
 
 What was not checked

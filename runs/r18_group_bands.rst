@@ -1,5 +1,5 @@
-Group bands: tried and dropped, the specification follows the placement
-=======================================================================
+r18: group bands: tried and dropped, the specification follows the placement
+============================================================================
 
 The Floorplan section of the specification placed the lanes in four
 horizontal bands with group 0 in the south. The placer does not do that.
@@ -78,7 +78,7 @@ now describes the placement that the layout has, with the trial's
 figures. The band script stays in the history, in the commit before the
 one that takes it out.
 
-.. image:: ../pictures/group_bands_routed.png
+.. image:: pictures/group_bands_routed.png
    :width: 600
 
 Routed layout with the bands. The four regions can be seen between the
@@ -93,7 +93,7 @@ wiring is in the 24 um channel between the snapshot columns and in the
 strip between the snapshot rows, where the DFE wires and the capture word
 reach the sample select.
 
-.. image:: ../pictures/lane_margin_congestion.png
+.. image:: pictures/lane_margin_congestion.png
    :width: 600
 
 The congestion map is drawn by ``flow/congestion_map.py`` from the
