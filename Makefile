@@ -45,6 +45,7 @@ include tools/power.mk
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/loads.mk
+include tools/mutants.mk
 
 # What CI runs, in order
 TEST_STAGES = function synth floorplan place equivalence early check-floorplan check-floorplan-selftest \
