@@ -39,43 +39,106 @@ runs them on the synthesized and the final netlist; the power script runs
 Mutants
 -------
 
-In the whole sign-off run r12 the mutant check caught 26 of 30 mutants over
-all modules and 17 of 20 in control logic (bars 26 and 14); an earlier draw
-caught 27 and 16. Over both draws eight mutants survive. The first six
-below were read in the RTL and appear unable to change any port; this was
-not proved or simulated:
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+in control logic and runs the bench on each. In r12 it caught 26 of 30 and 17
+of 20 (bars 26 and 14), an earlier draw 27 and 16, and the draw on the frozen
+RTL with ``make mutants`` again 26 and 17. Over the three draws eight mutants
+survive. The check's own proof, from a start of zeros and within about a
+minute, decided none of them.
 
-* ``u_energy.used_2`` stuck at 1 after reset or abort: it is read only with
-  ``sss_2``, which is cleared in the same cycle and rises only when
-  ``used_2`` is loaded again.
-* ``u_energy.best_energy_5`` loaded in every cycle: every cycle in which its
-  input changes is followed by a load in the unmutated design too, or by a
-  reset or abort after which it is reloaded before it is read.
-* ``u_snapshot.out_valid`` high in reset: the group heads take a sample only
-  at a pass start or while a pass is live, and neither happens after reset.
-* ``u_scheduler.read_timing_valid`` high in reset: each beam that is not
-  aborted reads its own timing before using it.
-* group 1 lane 12's ``last`` marker without reset: the band clock is open in
-  reset, and the marker is cleared from lane 11 at the second reset edge,
-  which every reset gives.
-* group 3's ``replica_q_4`` stuck at 0: the bit matters only to an enabled
-  lane, whose window lies inside the stage's live cycles.
+Each survivor is kept as a patch in ``tests/cases/mutants/`` and answered
+below. None of them changes a port in any run we could find, so none can get
+a bench check, and the answer has to be a proof. ``make mutant-proofs``
+copies the RTL, applies each patch, synthesizes the copy with the registers
+kept by name and compares it with the original RTL at every top port from
+reset, with ``scan_en`` and ``scan_mode`` at 0 and both clocks running.
+The claim is one way: every run of the mutated design after both resets is a
+run that the original can make, where registers without a reset may hold any
+value. Only an equal verdict passes. A budget of 600 s per mutant was used
+(``MUTANT_TIMEOUT_S``), and an undecided or timed-out proof counts as a
+failure. The unpatched copy runs first and must be proved equal, else no
+mutant is tried. ``make mutant-proofs-selftest`` runs a patch whose report
+valid comes out of reset high, which the checker must show to differ.
 
-The seventh is the RSRP filter's upper clamp, which the energy bound makes
-unreachable (see the specification's number formats). The eighth, new in
-r12's draw, holds group 1's ``segment_busy`` at 1, so a head register copy
-loads in every cycle. That costs power and changes no port, so no run of
-the bench can catch it; the power ratios would show it only if it reached
-every group. The segment-load check (``make loads``, in CI) binds a checker
-into every group: a head register copy must keep its value in each cycle in
-which no lane of its segment is enabled, and take the derotator's output
-when one is. The same checker asserts that a segment whose clock does not
-pass an edge holds no window marker, lane enable or done (specification,
-Clock gating). It runs the ``partial``, ``workload`` and ``alternate`` runs
-on the RTL (about 30 s) and passes. Its self-test puts this mutant into a
-copy of the group, where the bench still passes and the check fails in group
-1. A second copy, whose segment clocks stop without waiting for the markers
-in flight, leaves the first marker of a narrow pass inside segment 2 after a
+===============================  ==========================================================  ======================
+Patch                            Mutant                                                      Result
+===============================  ==========================================================  ======================
+(unpatched copy)                 none                                                        proved equal, 166 s
+``selftest_rpt_valid``           ``rpt_valid_register`` high in reset (self-test)            difference found, 463 s
+``energy_used_2``                ``u_energy.used_2[1]`` loads 1 in every cycle               undecided after 600 s
+``energy_best_energy_5``         ``u_energy.best_energy_5`` loads in every cycle             undecided after 600 s
+``snapshot_out_valid``           ``u_snapshot.out_valid`` high in reset                      undecided after 600 s
+``scheduler_read_timing_valid``  ``u_scheduler.read_timing_valid`` high in reset             undecided after 600 s
+``tracking_rsrp_clamp``          the RSRP filter's upper clamp never taken                   undecided after 600 s
+``group_replica_q_4``            ``replica_q_4`` takes 0 instead of holding, in every group  undecided after 600 s
+``group_segment_busy``           ``segment_busy`` stuck at 1, in every group                 undecided after 600 s
+``lane_last_reset``              the lane's ``last`` marker without reset, in every lane     undecided after 600 s
+===============================  ==========================================================  ======================
+
+So no survivor is proved yet, and each stays an open item. The reasons we read
+in the RTL for their being invisible are these:
+
+* ``used_2[1]`` at 1 counts group 1 in every lane. A group that the pass does
+  not use has no lane enabled, and its output register has been cleared by
+  the drain of its last pass or by reset, so its energy and stored PSS
+  energy are 0 and it never beats group 0 (a tie goes to the lower group).
+  The draw reads as "stuck at 1 after reset or abort", but the mutant sits at
+  the flop's input and so sets the bit in every cycle.
+* ``best_energy_5`` is read only with ``start_5`` or ``valid_5``, and both
+  imply that ``valid_4`` loaded it in the cycle before.
+* ``out_valid`` high in reset lets the group heads see a valid sample with
+  no pass marker, which starts no pass. It falls in the first cycle after
+  reset.
+* ``read_timing_valid`` high in reset loads the bank's timing and frequency
+  from the context memory, and every beam loads its own before use.
+* The clamp needs an energy above 2^34, and the sum of a PSS and an SSS
+  energy is at most 2^33 (specification, Energies). Even a seeded RSRP cannot
+  reach it, because a coefficient below 2^16 moves the filter less than
+  twice the distance to the measurement.
+* ``replica_q_4`` matters only to an enabled lane, whose window lies inside
+  the stage's live cycles.
+* ``segment_busy`` at 1 loads the head register copies in every cycle. The
+  segment-load check catches it (``make loads``, see below).
+* The lane's ``last`` marker is cleared from the lane before it at the second
+  reset edge, which every reset gives, and the segment clocks are open in
+  reset.
+
+The results below the self-test come from ``make mutant-proofs
+MUTANT_TIMEOUT_S=600`` on the RTL with segment clock gates, and the first
+two rows from ``make mutant-proofs-selftest`` on the same RTL. The draw
+itself was made on the RTL before the segment gates. Three patches change
+every instance of their module, not only the group or lane of the draw, so
+they are stronger than the drawn mutant, and a proof of one of them would
+still leave the drawn instance to an argument. The group and lane patches
+apply to the RTL with segment clock gates.
+
+What the equivalence tool could and could not do:
+
+* From reset with free registers (registers merged by synthesis), it found no
+  relation even for the unpatched copy in 29 minutes.
+* With the registers kept by name and the synthesis hints, it proved the
+  unpatched copy equal in 166 s, with a certificate that its own checker
+  accepted, and it showed the self-test patch to differ at ``rpt_valid`` in
+  463 s.
+* Every survivor needs a relation in which a mutated register may differ
+  from its partner while some other register says that it is not read, for
+  example ``best_energy_5`` equal whenever ``valid_5`` is high. The tool
+  did not find such a relation in 600 s on any survivor. On ``ncm_energy``
+  alone with the ``best_energy_5`` patch it proved 6,715 of 7,934 goals and
+  asked for relation lines in a hints file. The hint language is described
+  in the tool's own manual, which is not installed on this machine, so no
+  such hints were written.
+
+The segment-load check (``make loads``, in CI) binds a checker into every
+group: a head register copy must keep its value in each cycle in which no
+lane of its segment is enabled, and take the derotator's output when one is.
+The same checker asserts that a segment whose clock does not pass an edge
+holds no window marker, lane enable or done (specification, Clock gating). It
+runs the ``partial``, ``workload`` and ``alternate`` runs on the RTL (about
+30 s) and passes. Its self-test puts the ``segment_busy`` mutant into a copy
+of the group, where the bench still passes and the check fails in group 1. A
+second copy, whose segment clocks stop without waiting for the markers in
+flight, leaves the first marker of a narrow pass inside segment 2 after a
 wide pass, and the marker assertion fails in the ``workload`` and
 ``alternate`` runs. The ``partial`` run has no wide pass, so it cannot show
 that fault.
@@ -87,6 +150,9 @@ Known weaknesses
   ``workload`` run uses 10 ns.
 * The two cases whose order the interface leaves free (a ring write against
   a RUN, a replica write into a slot in use) are not checked.
+* No survivor of the mutant check is proved, so ``make mutant-proofs``
+  fails and is not part of ``make test``. Each survivor rests on the
+  argument given under Mutants.
 * The ``segment_busy`` survivor is caught only by the segment-load check,
   which reads names inside the group and so runs on the RTL alone, with the
   ``partial``, ``workload`` and ``alternate`` runs. The sign-off command's

@@ -25,7 +25,7 @@ def log(text):
 
 
 def mutate(name, files, out):
-    """A copy of the design's sources with the mutant's patch applied, or none for the control."""
+    """A copy of the design's sources with the mutant's patch applied, or unpatched for the control."""
     copy = out / "mutated"
     shutil.rmtree(copy, ignore_errors=True)
     for source in files:
