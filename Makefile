@@ -48,6 +48,7 @@ include tools/scan.mk
 include tools/xcheck.mk
 include tools/loads.mk
 include tools/review.mk
+include tools/mutants.mk
 
 # What CI runs, in order
 TEST_STAGES = function synth floorplan place equivalence early check-floorplan check-floorplan-selftest \
