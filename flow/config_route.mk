@@ -42,10 +42,11 @@ export HOLD_SLACK_MARGIN = 12
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
-# ECO on the routed database: it runs only where extraction shows a miss at some corner, and then
-# repairs with these margins in ps.
+# ECO on the routed database: it runs only where extraction shows a corner under these margins in ps,
+# and then repairs to them. The hold margin keeps the routed block at or above the 9.8 ps of fast-corner
+# hold that sign-off measured on r15, with the 0.4 ps by which sign-off read below the flow there.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 2
+export ECO_HOLD_MARGIN = 10.5
 
 # Final timing at both corners from the extracted wires
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -65,14 +65,14 @@ set before [eco_slacks]
 eco_note_slacks "before the ECO" $before
 set failing 0
 dict for {corner pair} $before {
-  if {[lindex $pair 0] < 0 || [lindex $pair 1] < 0} {
+  if {[lindex $pair 0] < $::env(ECO_SETUP_MARGIN) || [lindex $pair 1] < $::env(ECO_HOLD_MARGIN)} {
     set failing 1
   }
 }
 
-# With nothing failing the database is passed on unchanged.
+# With every corner above the margins the database is passed on unchanged.
 if {!$failing} {
-  eco_note "Nothing fails: no cell changed, no net rerouted."
+  eco_note "Nothing under the margins: no cell changed, no net rerouted."
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   eco_note "result unchanged"
   close $eco_report
