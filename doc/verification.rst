@@ -173,6 +173,67 @@ wide pass, and the marker assertion fails in the ``workload`` and
 ``alternate`` runs. The ``partial`` run has no wide pass, so it cannot show
 that fault.
 
+Survivors of the current draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL with segment clock gates the mutant check catches 25 of 30, one
+short of its bar. None of the four survivors below was found to reach a port,
+so no bench test was added. The ``used_2`` and ``replica_q_4`` mutants were
+applied to a copy of the RTL and ``make bench`` passed on each, all twelve
+runs. The ``live_3`` and ``segment_busy`` mutants were read only.
+
+``u_energy.used_2[1]`` loaded with 1 in every cycle. The mutant adds group
+1's PSS and SSS energies to the peak search of a pass with F = 1. The case
+tried first was a reacquisition pass with F = 4 and a strong peak at group 1's
+frequency, followed by a pass with F = 1, in the hope that the energy store
+still held group 1's old PSS energies. It does not, for two reasons. The store
+word of every lane is written from all four groups in the PSS part of each
+pass, and the SSS part reads only lanes of the same pass, which the PSS part
+wrote some 255 cycles earlier. A masked group is idle (specification, Windows
+and passes), and its output register follows the result bus on the band
+clock, which drains to zero after the last ``done`` of the previous pass. So
+both terms that the mutant adds are zero. The bench already holds this order
+in ``edges`` (a 256-wide reacquisition with F = 4 and then a 16-wide beam with
+F = 1, back to back in one run). A probe in a copy of the
+bench counted the SSS cycles with group 1 masked and checked the group 1 energy
+and stored energy in each of them, over all twelve runs:
+
+==========================  ===============================  ==========================
+Run                         SSS cycles with group 1 masked   Nonzero group 1 term
+==========================  ===============================  ==========================
+``edges``                   32                               0
+``ring_config``             16                               0
+``commands``                6                                0
+``power_up`` (random start) 1                                1, at 470 ns
+the other eight runs        0                                0
+==========================  ===============================  ==========================
+
+The one nonzero term comes from the random start of ``power_up``, at 470 ns,
+and that run still passes with the mutant. It was not traced further. The
+probe reads names inside the design, so it ran in a copy of the bench and is
+not part of it.
+
+``replica_q_4`` cleared outside ``live_3`` and ``live_4`` (all four groups in
+the patch). The chain carries the bit into lane k only k cycles later, and a
+lane uses its replica bit only while it is enabled, between the first and
+last markers, which enter the chain with the live cycles of the same part.
+Bits that enter after the part's last live cycle sit ahead of the next part's
+first marker and are never used.
+
+``live_3`` stuck at 1 in the band enable of ``ncm_group``. The band clock
+then runs in every cycle. The segment counters load only when their value
+changes, the lanes run on the segment clocks, and the output registers take
+the result bus, which is zero while no ``done`` is set. Only clock power
+changes.
+
+``segment_busy`` held at 1 (all four groups in the patch) loads the head
+register copies in every cycle. The lanes isolate the sample while they are
+not enabled, so only power changes. The segment-load check above catches it.
+
+None of the four changes a port in any run, so the draw stays one short of
+its bar until a mutant that the bench can see is drawn. Equivalence of the
+mutated and unmutated groups was not proved with the equivalence tool.
+
 Known weaknesses
 ----------------
 
