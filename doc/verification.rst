@@ -178,9 +178,9 @@ Survivors of the current draw
 
 On the RTL with segment clock gates the mutant check catches 25 of 30, one
 short of its bar. None of the four survivors below was found to reach a port,
-so no bench test was added. The ``used_2`` and ``replica_q_4`` mutants were
-applied to a copy of the RTL and ``make bench`` passed on each, all twelve
-runs. The ``live_3`` and ``segment_busy`` mutants were read only.
+so no bench test was added. The ``used_2``, ``replica_q_4`` and ``live_3`` mutants
+were each applied to a copy of the RTL, and ``make bench`` passed on each, all
+twelve runs. The ``segment_busy`` mutant was not run again here.
 
 ``u_energy.used_2[1]`` loaded with 1 in every cycle. The mutant adds group
 1's PSS and SSS energies to the peak search of a pass with F = 1. The case
