@@ -32,7 +32,7 @@ views-write:
 	  $(foreach corner,$(VIEW_CORNERS),HANDOFF_LIBS_$(corner)="$(call corner_libs,$(corner))" \
 	    HANDOFF_SPEF_$(corner)=$(VIEWS_SIGNOFF)/parasitics/$(corner).spef) \
 	  HANDOFF_ODB=$(VIEWS_ODB) HANDOFF_MODE_SDC=constraints/$(DESIGN_NAME)_$(mode).sdc \
-	  HANDOFF_BUFFERS="BUF* HB*" HANDOFF_INVERTERS="INV*" HANDOFF_CLOCK_GATES="ICG*" \
+	  HANDOFF_BUFFERS="BUF* HB*" HANDOFF_INVERTERS="INV* CKINV*" HANDOFF_CLOCK_GATES="ICG*" \
 	  HANDOFF_OUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc \
 	  $(LAYOUT_SCRIPT) flow/handoff_sdc.tcl > $(VIEWS_DIR)/logs/sdc_$(mode).log 2>&1 || \
 	  { tail $(VIEWS_DIR)/logs/sdc_$(mode).log; exit 1; };)
