@@ -25,6 +25,10 @@ r12    whole sign-off run on r10: PASS     40     sign-off     +72.6      0     
 r13    scan order along the tree, SRAMs    40     routed       +15.7      0            +10.6 FF  0         0 markers    14,681
 r14    make signoff, clean checkout: PASS  40     sign-off     +20.4      0            +8.1 FF   0         0 judged     14,681
 r15    tree of four buffer sizes: PASS     40     sign-off     +39.3      0            +9.8 FF   0         0 judged     14,730
+r16    release bars on r15, outline goal   40     sign-off     +39.3      0            +9.8 FF   0         0 judged     14,730
+r17    lane loop: 40 ps route margin       40     routed       +56.5      0            +11.4 FF  0         0 markers    14,661
+r18    group bands as regions (dropped)    40     routed       +2.1       0            .         83        .            .
+r19    segment and derotator gates         40     routed       +50.5      0            +10.0 FF  .         .            .
 =====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
 
 .. [1] A trial global route outside the flow, with three extra iterations.
@@ -41,4 +45,5 @@ Records: ``r01_first_synthesis.rst``, ``r03_placement_n32.rst`` (with r02),
 ``r05_sizing_power.rst``, ``r06_n40_fixes.rst``, ``r07_power_n40.rst``,
 ``r08_route_n40.rst``, ``r09_segment_loads.rst``, ``r10_route_final_rtl.rst``, ``r11_first_signoff_run.rst``,
 ``r12_signoff_pass_r10.rst``, ``r13_tree_scan_order.rst``, ``r14_signoff_clean_checkout.rst``,
-``r15_tree_buffer_sizes.rst``.
+``r15_tree_buffer_sizes.rst``, ``r16_release_bars_r15.rst``, ``r17_lane_loop_margin.rst``,
+``r18_group_bands.rst``, ``r19_segment_gates.rst``.
