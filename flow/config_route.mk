@@ -44,9 +44,10 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
 # ECO on the routed database: it runs only where extraction shows a corner under these margins in ps,
 # and then repairs to them. The hold margin keeps the routed block at or above the 9.8 ps of fast-corner
-# hold that sign-off measured on r15, with the 0.4 ps by which sign-off read below the flow there.
+# hold that sign-off measured on r15: sign-off reads the SRAM write-data pins about 3 ps below the
+# flow's own extraction, and a margin of 10.5 left them at 8.7 ps there.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 10.5
+export ECO_HOLD_MARGIN = 13
 
 # Final timing at both corners from the extracted wires
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
