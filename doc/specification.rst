@@ -707,14 +707,19 @@ DFE wires into the channel and is a hard placement blockage if it is under
 14 um tall, since shorter rows get no taps. If the core is under 170 um tall,
 the north pair moves east of the south pair instead.
 
-The groups are placed freely between the snapshot block and the east units.
-Group 0 lies along the south edge and group 1 along the north edge. Groups 2
-and 3 share the middle: group 3 to the east, and group 2 to the west, with its
-head and some of its lanes over the strip between the snapshot rows and in the
-channel. In the layout of main, the lane registers of groups 0, 2, 3 and 1
-have their centres 31.7, 93.0, 108.1 and 164.9 um above the die's south edge,
-and the heads of groups 0, 1 and 3 sit west of their lanes, nearer the middle
-of the core. The energy unit takes the east ends of the groups. The replica
+The groups are placed freely between the snapshot block and the east units,
+and where each lands follows the netlist, not a rule of the flow. On the RTL
+of the freeze (layouts r10 to r17) group 0 lay along the south edge, group 1
+along the north edge, and groups 2 and 3 shared the middle, with their lane
+registers' centres 31.7 (group 0), 93.0, 108.1 and 164.9 um (group 1) above
+the die's south edge. With the segment clock gates the placer chose another
+order. In the release layout (r20) the lane registers of groups 0 to 3 have
+their centres at (122.6, 164.6), (64.2, 103.1), (204.9, 39.6) and
+(188.3, 116.6) um: group 0 along the north edge, group 2 along the south edge
+at the east, group 3 in the middle to the east, and group 1 in the middle to
+the west, beside the snapshot block. The lane loop's setup slack is within
+6 ps across the four groups (76.6 to 82.3 ps in the flow's final report).
+The energy unit takes the east ends of the groups. The replica
 pair sits on the north edge at the east, beside the configuration unit and
 under the ring pins, and the context SRAM sits on the south edge near tracking
 with its pins facing west.
