@@ -297,6 +297,26 @@ None of the four changes a port in any run, so the draw stays one short of
 its bar until a mutant that the bench can see is drawn. Equivalence of the
 mutated and unmutated groups was not proved with the equivalence tool.
 
+Review cases
+------------
+
+The review of the changed sections (doc/design_review.rst, rows C1 to C10)
+worked its failing cases without the RTL. ``make review-cases`` runs each case
+that concerns behaviour as a directed test on the RTL, in the four-state
+simulator, in about 10 s: the segment gates over full, idle, 16-wide and
+12-wide passes back to back and over two reacquisition beams
+(``review_segments`` in the bench, with a lane checker bound into every lane
+that no lane accumulates or raises done without its window's first marker),
+core resets in cycles 5, 300 and 560 of a full pass (``review_core_reset``),
+the release flag and the core's guard around ring reset pulses of 2, 15 and
+30 ns, ring frames at the edges around each reset's release, the power-up
+orders, the segment counters' load against the band drain for every N from 24
+to 40, and write frames at spacings around the crossing's busy time. None of
+the findings was a fault of the RTL. ``make review-cases-selftest`` runs six
+faulty copies, one for each kind of check, and requires each to fail. Both
+run in CI. ``review_segments`` and ``review_core_reset`` are runs of the bench
+outside the twelve that the sign-off command runs.
+
 Known weaknesses
 ----------------
 
