@@ -348,11 +348,16 @@ Known weaknesses
 * From an all-X start the four-state check cannot show the ``ring_late``
   order safe. ``make xcheck`` runs that order from random start states of
   the netlist alone (see Gate level).
-* Partial-load power meets its limit by 0.5 point at TT (39.5% of full
-  load on the routed r15 layout, 39.9% on r13 and 39.8% on r10), no more
-  than the estimate's error. At SS, where leakage is about seven times
-  larger, the same ratio is 43.3% and idle is 15.9%. The limits are judged
-  at TT.
+* The mutant check catches 25 of 30 on the release RTL, one under its bar,
+  and stands in ``signoff/pending``. Its five survivors change only power
+  (``used_2``, ``live_3`` in the band enable, ``replica_q_4``,
+  ``segment_busy``) or are unreachable (the RSRP clamp).
+* Partial-load power meets its limit by 2.8 points at TT on the release
+  layout (37.2% of full load), and idle by 6.2 points (8.8%). At SS, where
+  leakage is about eight times larger, partial load is 41.5% and idle
+  14.9%. The limits are judged at TT (doc/power.rst).
+* The ``ring_late`` order is outside the power-up rule, since the rule asks
+  for both resets at power-up.
 
 Gate level
 ----------
