@@ -202,7 +202,7 @@ late ring reset, which must fail. Both are in CI.
        given.
      - minor, text
      - Cycles are counted from cycle 0 in the lanes' frame. The segment loads
-       in cycle -2 and runs from E_-1, and the band enable is low from
+       in cycle -2 and runs from ``E_-1``, and the band enable is low from
        m' + N + 3 after a pass followed by idle.
      - ``review_segments``: the checker fails if a pass's first marker reaches
        a stopped segment that it uses. It measured the band closing in cycle

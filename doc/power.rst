@@ -10,7 +10,7 @@ Synthesis infers gates for the remaining enabled registers. This report gives
 the standard-cell power of the three workloads of the specification on the
 final netlist of the release layout, with the SRAMs apart.
 
-All figures come from run r20 (commit f3bdc7c): the final DEF and
+All figures come from run r20 (commit 763c478): the final DEF and
 netlist of that layout, the sign-off run's extracted parasitics at TT, and the
 activity of the testbench's runs simulated on the netlist without delays
 (``make power-ratios``, ``scripts/power/run_power.py`` and
@@ -36,16 +36,17 @@ Every pin of the netlist was annotated from the simulation in each window
 Ratios against the limits
 -------------------------
 
-=========================  ======  ======  =============================  ======
-Ratio                      TT      SS      Limit (specification, Targets)  At TT
-=========================  ======  ======  =============================  ======
-idle / full load           8.8%    14.9%   at most 15%                    met
-partial load / full load   37.2%   41.5%   at most 40%                    met
-=========================  ======  ======  =============================  ======
+=========================  ======  ======  ===============================  ======
+Ratio                      TT      SS      Limit (specification, Targets)   At TT
+=========================  ======  ======  ===============================  ======
+idle / full load           8.8%    15.0%   at most 15%                      met
+partial load / full load   37.1%   41.5%   at most 40%                      met
+=========================  ======  ======  ===============================  ======
 
-At TT partial load meets its limit by 2.8 points and idle by 6.2 points. At
+At TT partial load meets its limit by 2.9 points and idle by 6.2 points. At
 SS leakage is about eight times larger and takes the same share of every
-workload, so both ratios rise there, and partial load lies above 40%.
+workload, so both ratios rise there: partial load lies above 40% and idle
+at 15.0%.
 
 Standard-cell power by kind
 ---------------------------
@@ -56,17 +57,17 @@ clock pins), registers its sequential group, combinational the rest.
 =============  ==========  =========  =============  =======  ======
 TT             clock tree  registers  combinational  leakage  total
 =============  ==========  =========  =============  =======  ======
-full load      9.332       14.315     13.977         0.212    37.836
-idle           2.814       0.217      0.000          0.311    3.341
-partial load   4.899       4.418      4.469          0.285    14.071
+full load      9.332       14.315     14.001         0.213    37.861
+idle           2.814       0.217      0.000          0.312    3.342
+partial load   4.899       4.418      4.478          0.286    14.081
 =============  ==========  =========  =============  =======  ======
 
 =============  ==========  =========  =============  =======  ======
 SS             clock tree  registers  combinational  leakage  total
 =============  ==========  =========  =============  =======  ======
-full load      7.410       11.703     11.844         1.703    32.659
-idle           2.278       0.179      0.000          2.432    4.888
-partial load   3.922       3.612      3.813          2.229    13.576
+full load      7.410       11.702     11.863         1.711    32.687
+idle           2.278       0.179      0.000          2.443    4.899
+partial load   3.922       3.612      3.820          2.238    13.593
 =============  ==========  =========  =============  =======  ======
 
 Standard-cell power by unit
@@ -79,16 +80,16 @@ own.
 ======================  =========  ======  ============  =========  ======  ============
 Unit                    full, TT   idle    partial       full, SS   idle    partial
 ======================  =========  ======  ============  =========  ======  ============
-clock tree              6.928      2.456   3.784         5.480      1.975   3.016
+clock tree              6.928      2.457   3.784         5.481      1.975   3.017
 capture and snapshot    0.306      0.038   0.299         0.296      0.079   0.290
-scheduler               0.189      0.120   0.191         0.235      0.182   0.236
+scheduler               0.189      0.120   0.191         0.236      0.182   0.237
 replica                 0.117      0.032   0.117         0.123      0.053   0.123
-derotators              6.190      0.023   3.280         5.220      0.175   2.859
-lanes                   22.021     0.192   5.350         19.012     1.400   5.589
-group heads             0.953      0.143   0.443         0.854      0.203   0.447
-energy                  0.932      0.146   0.400         1.129      0.509   0.699
+derotators              6.201      0.023   3.285         5.228      0.175   2.864
+lanes                   22.032     0.192   5.353         19.022     1.401   5.592
+group heads             0.954      0.143   0.443         0.855      0.203   0.447
+energy                  0.934      0.146   0.401         1.134      0.515   0.705
 tracking                0.089      0.085   0.098         0.146      0.153   0.154
-ring and configuration  0.099      0.099   0.099         0.152      0.153   0.152
+ring and configuration  0.100      0.100   0.100         0.154      0.155   0.154
 reset synchronizers     0.006      0.006   0.006         0.005      0.005   0.005
 other                   0.007      0.000   0.005         0.007      0.002   0.005
 ======================  =========  ======  ============  =========  ======  ============

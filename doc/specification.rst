@@ -567,7 +567,7 @@ The counter is loaded with min(8 (s + 1), N) + 1 in every cycle in which
 and otherwise counts down to zero. It loads only when its value changes. The
 enable register is set while the next counter value is not zero, so it leads
 the segment's lanes by one cycle. For the first pass after reset or idle the
-counter loads in cycle -2 and the segment's clock passes from edge E_-1, the
+counter loads in cycle -2 and the segment's clock passes from edge ``E_-1``, the
 edge at which lane 0 takes the first marker. A marker that enters lane 0 in
 cycle t sits in lane 8s + 7 in cycle t + 8 (s + 1), and a last marker raises
 that lane's done in the following cycle, so the segment keeps running until
@@ -590,7 +590,7 @@ The rule gives four properties, which the design relies on:
   belong to a pass that uses no lane there, so the lanes would have taken a
   zero mask bit from them anyway.
 * A wide pass that follows a narrow one back to back finds every segment it
-  uses loaded in its cycle -2 and running from edge E_-1, so its first marker
+  uses loaded in its cycle -2 and running from edge ``E_-1``, so its first marker
   reaches each segment's first lane while the segment runs.
 * The last marker of a wide pass that is still travelling east when a narrow
   pass starts keeps its segments running. So does the first marker of the

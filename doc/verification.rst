@@ -261,15 +261,15 @@ F = 1, back to back in one run). A probe in a copy of the
 bench counted the SSS cycles with group 1 masked and checked the group 1 energy
 and stored energy in each of them, over all twelve runs:
 
-==========================  ===============================  ==========================
-Run                         SSS cycles with group 1 masked   Nonzero group 1 term
-==========================  ===============================  ==========================
-``edges``                   32                               0
-``ring_config``             16                               0
-``commands``                6                                0
-``power_up`` (random start) 1                                1, at 470 ns
-the other eight runs        0                                0
-==========================  ===============================  ==========================
+============================  ===============================  ==========================
+Run                           SSS cycles with group 1 masked   Nonzero group 1 term
+============================  ===============================  ==========================
+``edges``                     32                               0
+``ring_config``               16                               0
+``commands``                  6                                0
+``power_up`` (random start)   1                                1, at 470 ns
+the other eight runs          0                                0
+============================  ===============================  ==========================
 
 The one nonzero term comes from the random start of ``power_up``, at 470 ns,
 and that run still passes with the mutant. It was not traced further. The
@@ -352,10 +352,10 @@ Known weaknesses
   and stands in ``signoff/pending``. Its five survivors change only power
   (``used_2``, ``live_3`` in the band enable, ``replica_q_4``,
   ``segment_busy``) or are unreachable (the RSRP clamp).
-* Partial-load power meets its limit by 2.8 points at TT on the release
-  layout (37.2% of full load), and idle by 6.2 points (8.8%). At SS, where
+* Partial-load power meets its limit by 2.9 points at TT on the release
+  layout (37.1% of full load), and idle by 6.2 points (8.8%). At SS, where
   leakage is about eight times larger, partial load is 41.5% and idle
-  14.9%. The limits are judged at TT (doc/power.rst).
+  15.0%. The limits are judged at TT (doc/power.rst).
 * The ``ring_late`` order is outside the power-up rule, since the rule asks
   for both resets at power-up.
 
