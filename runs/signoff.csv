@@ -1,21 +1,21 @@
 name,figure,value
 biwa_ncm,bench_full_from_ns,34575
 biwa_ncm,bench_full_to_ns,50598
-biwa_ncm,bench_idle_from_ns,15676
-biwa_ncm,bench_idle_to_ns,20381
-biwa_ncm,bench_partial_from_ns,49754
-biwa_ncm,bench_partial_to_ns,66129
+biwa_ncm,bench_idle_from_ns,15663
+biwa_ncm,bench_idle_to_ns,20368
+biwa_ncm,bench_partial_from_ns,34878
+biwa_ncm,bench_partial_to_ns,51253
 biwa_ncm,bench_pass_cycles,590
-biwa_ncm,cell_area_um2,14729.9
+biwa_ncm,cell_area_um2,14934.6
 biwa_ncm,core_area_um2,51448.4
 biwa_ncm,die_area_um2,53454.7
-biwa_ncm,excepted_endpoints,94
+biwa_ncm,excepted_endpoints,100
 biwa_ncm,exceptions,20
-biwa_ncm,hold_slack_ns,0.009849
+biwa_ncm,hold_slack_ns,0.010956
 biwa_ncm,max_delays_ns,10.941
 biwa_ncm,period_ns,0.941
-biwa_ncm,power_mw,74.5648
-biwa_ncm,setup_slack_ns,0.039311
-biwa_ncm,synth_cells,77870
-biwa_ncm,timed_endpoints,80749
-biwa_ncm,wire_length_um,578148
+biwa_ncm,power_mw,75.1652
+biwa_ncm,setup_slack_ns,0.080889
+biwa_ncm,synth_cells,78669
+biwa_ncm,timed_endpoints,81412
+biwa_ncm,wire_length_um,580000
