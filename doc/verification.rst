@@ -596,16 +596,22 @@ shift    FF      +779.2 ps            +779.2 ps           +9.9 ps             +9
 
 The self-test fails all five damaged inputs, each for its own reason.
 
+On r15 the check failed the setup arcs of ``scan_in[2]``, ``[3]``, ``[6]``
+and ``[7]``, whose first cell lay 60 to 108 um inside the block: the model
+was smaller than flat timing by up to 3.3 ps at SS and 2.3 ps at FF, and its
+setup grew more slowly with the input slew. The flow now puts every input
+port's buffer at its pin (``flow/port_buffers.tcl``). On the release layout
+(run r20, commit 763c478) the check passes all 19 items: 610 arcs at SS and
+610 at FF within their tolerance, the largest against its tolerance being
+``ring_in[1]``'s setup at SS (+0.90 ps against 2.74 ps); 158 signal pins
+and 13 M9 straps in each supply pin; the netlist, DEF and GDS equal to the
+sign-off run's; the netlist equal to the RTL; and the handed-off SDC of both
+modes read with no message and no unconstrained endpoint, giving the
+sign-off run's worst slacks (setup +80.89 ps at SS, hold +10.96 ps at FF in
+``func``). Its self-test failed its five damaged inputs again.
+
 Open and not checked:
 
-* The views check fails on the setup arcs of ``scan_in[2]``, ``[3]``, ``[6]``
-  and ``[7]``, whose nets run far inside the block. The model is smaller than
-  flat timing by up to 3.3 ps at SS and 2.3 ps at FF, also at the table's own
-  points, so the parent would see these inputs 3.3 ps more optimistic than
-  the block is. The two agree at an input slew of 0, and the model's setup
-  then grows more slowly with the slew: on ``scan_in[7]`` at SS by 0.19 ps
-  per ps against 0.26 in flat timing, up to 40 ps. Hold matches. The cause in
-  the model writer was not found.
 * The tolerance is wide where the model's load axis is sparse: up to 7.4 ps on
   the late arc of ``scan_out[1]`` at SS, whose difference is 0.29 ps. An
   error in the model smaller than that would pass there.

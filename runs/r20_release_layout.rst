@@ -51,7 +51,7 @@ ended::
     PASS  check_figures (own check, build/flow/check-figures.log)
     PASS  scan_shift (own check, build/flow/scan-shift.log)
     PASS  xcheck (own check, build/flow/xcheck.log)
-    @@POWERLINE@@
+    PASS  power_ratios (own check, build/flow/power-ratios.log)
 
 The mutant check's lines::
 
@@ -86,7 +86,23 @@ partial / full load, TT (SS)       39.5% (43.3%)       37.1% (41.5%)
 mutants, all / control             26 / 17 of 30 / 20  25 / 17 of 30 / 20
 =================================  ==================  ==================
 
-``make views views-check`` followed on the same build: @@VIEWSLINE@@
+``make views views-check`` followed on the same build::
+
+    PASS timing_SS: 610 arcs compared, 0 off by more than their tolerance; worst against its tolerance:
+      setup rise ring_in[1] from ring_clk, model 273.663 ps, flat 272.764 ps, +0.898 ps against 2.737 ps
+    PASS timing_FF: 610 arcs compared, 0 off by more than their tolerance
+    PASS lef_pins: 158 of 158 signal pins on the same layer, edge and shape
+    PASS netlist_equivalence: the equivalence run on 70de6d2fbcd3 ended with exit 0
+    PASS sdc_shift_FF: 0 messages reading the SDC, 0 lines from check_setup
+    views: 19 passed, 0 failed
+
+The four scan inputs whose setup arcs failed on r15 by up to 3.3 ps now lie
+within tolerance, since their buffers stand at the pins. The shift SDC
+first left 574 endpoints unconstrained on this RTL, because repair had put
+clock inverters into the ``scan_en`` tree that the generator did not
+follow; it follows them now. The views check's self-test failed its five
+damaged inputs, as it must. The pin table of the integration notes was
+regenerated from this layout (``make pin-table``).
 
 What the pictures show
 ----------------------

@@ -13,7 +13,7 @@ SS, 0.63 V, 100 C) with seven SRAMs.
 
 ## Release 1.0
 
-Release 1.0 is commit 763c478 (tag `release-1.0`). It holds the RTL and
+Release 1.0 is commit 763c478. It holds the RTL and
 its testbench, the constraints of both modes, the flow that builds the
 layout to GDS with its ECO stage, the sign-off configuration, the project's
 own checks, and `make views`, which writes the hand-off views (GDS, abstract
@@ -61,7 +61,7 @@ another run.
 | DRC, LVS | kit deck clean | sign-off drc and lvs pass; the kit has no LVS deck, and drc judges only the rules that stock blocks keep | r20 |
 | mutants | 26 of 30, 14 of 20 in control | **25 of 30** (open), 17 of 20 in control | r20 |
 | coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | r20 |
-| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SDC | written by `make views`; `make views-check`: @@VIEWS@@ | r20 |
+| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SDC | written by `make views`; `make views-check`: 19 of 19 items pass, self-test 5 of 5 | r20 |
 
 ## Status
 
