@@ -13,12 +13,14 @@ SS, 0.63 V, 100 C) with seven SRAMs.
 
 ## Release 1.0
 
-Release 1.0 is commit 763c478. It holds the RTL and
-its testbench, the constraints of both modes, the flow that builds the
+Release 1.0 is commit 763c478. The commits after it change no input of the
+build: they add its run record, the record of figures that its run wrote
+(`runs/signoff.csv`), its figures in the documents and this file. It holds the RTL and its
+testbench, the constraints of both modes, the flow that builds the
 layout to GDS with its ECO stage, the sign-off configuration, the project's
 own checks, and `make views`, which writes the hand-off views (GDS, abstract
 LEF, Liberty at SS, TT and FF, the final netlist, SPEF and the SDC of both
-modes) and holds them to the signed-off layout. The chip team's integration
+modes) and holds them to the layout of the sign-off run. The chip team's integration
 notes are in [doc/integration.rst](doc/integration.rst) and the power report
 in [doc/power.rst](doc/power.rst). The specification is in
 [doc/specification.rst](doc/specification.rst), the ports, registers,
@@ -28,8 +30,8 @@ in [doc/design_review.rst](doc/design_review.rst) and the verification in
 
 **Release 1.0 is not signed off.** The whole sign-off run of the release
 layout (run r20, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-of 763c478) ended SIGNOFF OPEN with 27 checks passed: every check passed except the mutant
-check, which catches 25 of 30 drawn mutants against its bar of 26 and stands
+of 763c478) ended SIGNOFF OPEN with 27 checks passed: every check passed
+except the mutant check, which catches 25 of 30 drawn mutants against its bar of 26 and stands
 in `signoff/pending`. The five survivors change only power or an unreachable
 clamp, no bench test reaches a port with them, and the equivalence tool's
 proofs of them ended undecided (doc/verification.rst, Mutants). A run with
