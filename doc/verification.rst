@@ -236,6 +236,15 @@ wide pass, and the marker assertion fails in the ``workload`` and
 ``alternate`` runs. The ``partial`` run has no wide pass, so it cannot show
 that fault.
 
+The checker also holds the band clock gate to the specification's idle rule:
+once a group has had no live cycle (``live_1`` to ``live_4``) for N + 12
+cycles, eight more than the band's drain, its band enable must be low. On the
+RTL the three runs check 19,000 to 59,000 such cycles per group with no
+failure. A third self-test copy holds the band enable at 1 after reset, which
+is the ``live_3`` survivor of the current draw applied to every group, and in
+the ``partial`` run the bench passes while the band check fails in all four
+groups.
+
 Survivors of the current draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

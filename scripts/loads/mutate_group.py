@@ -8,9 +8,12 @@ from pathlib import Path
 # busy: segment_busy stuck at 1, so that every head register copy loads in every cycle.
 # reload: a segment clock no longer waits for markers that entered the band while it ran, so the first
 # marker of a narrow pass that follows a wide one stops inside the segments beyond it.
+# band: the band enable held at 1 after reset, as if live_3 were stuck at 1 in it, so the band clock never stops.
 MUTATIONS = {
     "busy": ("segment_busy[k / SEGMENT] = segment_busy[k / SEGMENT] || enable_next[k];",
              "segment_busy[k / SEGMENT] = 1'b1;"),
+    "band": ("band_enable <= live_2 || live_3 || drain != '0;",
+             "band_enable <= live_2 || 1'b1 || drain != '0;"),
     "reload": ("(live_3 && segment_reach[s]) || (marker_entering && segment_enable[s]);",
                "(live_3 && segment_reach[s]);"),
 }

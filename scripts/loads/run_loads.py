@@ -17,6 +17,8 @@ ROW = re.compile(r"^LOADS: \S*g_group\[(\d+)\]\.u_group\.u_loads_check\.g_copy\[
                  r"(\d+) checked, (\d+) idle, (\d+) exposed, (\d+) busy, "
                  r"(\d+) hold failures, (\d+) load failures, (\d+) unknown, "
                  r"(\d+) stopped, (\d+) stops, (\d+) marker failures$")
+BAND_ROW = re.compile(r"^LOADS: \S*g_group\[(\d+)\]\.u_group\.u_loads_check band: "
+                      r"(\d+) idle cycles checked, (\d+) band failures$")
 FIELDS = ("checked", "idle", "exposed", "busy", "hold", "load", "unknown", "stopped", "stops", "marker")
 FAILURES = ("hold", "load", "unknown", "marker")
 
@@ -53,9 +55,9 @@ def cell_models(kit_folder, names, out_folder):
 
 
 def read_run(log_path):
-    """The bench's verdict, the count rows and the check's failure messages."""
+    """The bench's verdict, the count rows (segments and bands) and the check's failure messages."""
     if not log_path.is_file():
-        return None, [], []
+        return None, [], [], []
     lines = log_path.read_text(errors="replace").splitlines()
     verdicts = [line for line in lines if line.startswith("BENCH PASS") or line.startswith("BENCH FAIL")]
     rows = []
@@ -64,11 +66,17 @@ def read_run(log_path):
         if match:
             values = [int(value) for value in match.groups()]
             rows.append({"group": values[0], "segment": values[1], **dict(zip(FIELDS, values[2:]))})
-    messages = [line for line in lines if re.search(r"LOADS (HOLD|LOAD|ENABLE|MARKER):", line)]
-    return (verdicts[-1] if verdicts else None), rows, messages
+    bands = []
+    for line in lines:
+        match = BAND_ROW.match(line)
+        if match:
+            group, checked, failures = (int(value) for value in match.groups())
+            bands.append({"group": group, "checked": checked, "band": failures})
+    messages = [line for line in lines if re.search(r"LOADS (HOLD|LOAD|ENABLE|MARKER|BAND):", line)]
+    return (verdicts[-1] if verdicts else None), rows, bands, messages
 
 
-def judge(code, timeout_s, verdict, rows, copies, log_path, bench_may_fail=False):
+def judge(code, timeout_s, verdict, rows, bands, copies, log_path, bench_may_fail=False):
     """Problems of one run that stop it from counting at all, then the check's own failures."""
     if code == 124:
         return f"time-out after {timeout_s} s", []
@@ -81,6 +89,8 @@ def judge(code, timeout_s, verdict, rows, copies, log_path, bench_may_fail=False
     found = {(row["group"], row["segment"]) for row in rows}
     if found != expected or len(rows) != len(expected):
         return f"{len(rows)} count rows for {len(expected)} segments (simulator exit {code})", []
+    if sorted(band["group"] for band in bands) != list(range(GROUPS)):
+        return f"{len(bands)} band rows for {GROUPS} groups (simulator exit {code})", []
 
     failures = []
     for row in rows:
@@ -90,6 +100,11 @@ def judge(code, timeout_s, verdict, rows, copies, log_path, bench_may_fail=False
         for kind in FAILURES:
             if row[kind]:
                 failures.append(f"{name}: {row[kind]} {kind} failures")
+    for band in bands:
+        if band["band"]:
+            failures.append(f"group {band['group']}: {band['band']} band failures")
+    if sum(band["checked"] for band in bands) == 0:
+        failures.append("no group was idle past its drain, so a band clock left running could not have been seen")
     if sum(row["exposed"] for row in rows) == 0:
         failures.append("no exposed idle cycle, so a wrong load could not have been seen")
     if sum(row["stops"] for row in rows) == 0:
@@ -117,6 +132,9 @@ def main():
                         help="run with COPY in place of the RTL file RTL")
     parser.add_argument("--expect-hold-failure", type=int, metavar="GROUP",
                         help="self-test: pass only if every run fails on the hold check in GROUP and nothing else")
+    parser.add_argument("--expect-band-failure", action="store_true",
+                        help="self-test: pass only if every run ends with the bench passing and the band check "
+                             "failing in some group, and nothing else failing")
     parser.add_argument("--expect-marker-failure", action="store_true",
                         help="self-test: pass only if every run ends with the marker check failing in some segment, "
                              "whatever the bench's verdict")
@@ -168,8 +186,8 @@ def main():
         start = time.time()
         code = subprocess.run(command).returncode
         seconds = time.time() - start
-        verdict, rows, messages = read_run(run_log)
-        problem, failures = judge(code, args.timeout_s, verdict, rows, copies, run_log,
+        verdict, rows, bands, messages = read_run(run_log)
+        problem, failures = judge(code, args.timeout_s, verdict, rows, bands, copies, run_log,
                                   bench_may_fail=args.expect_marker_failure)
 
         print(f"  {test}: group segment  checked     idle  exposed     busy  stopped  stops  failures")
@@ -177,13 +195,16 @@ def main():
             print(f"  {test}: {row['group']:5d} {row['segment']:7d} {row['checked']:8d} {row['idle']:8d} "
                   f"{row['exposed']:8d} {row['busy']:8d} {row['stopped']:8d} {row['stops']:6d} "
                   f"{sum(row[kind] for kind in FAILURES):9d}")
+        for band in sorted(bands, key=lambda band: band["group"]):
+            print(f"  {test}: group {band['group']} band: {band['checked']} idle cycles checked, "
+                  f"{band['band']} failures")
         for message in messages[:6]:
             print(f"  {test}: {message}")
         passed = problem is None and not failures
         log(f"{test}: {'pass' if passed else 'FAIL'} ({problem or '; '.join(failures[:4]) or f'exit {code}'}, "
             f"{seconds:.0f} s)")
         results.append({"test": test, "exit": code, "seconds": round(seconds, 1), "verdict": verdict,
-                        "problem": problem, "failures": failures, "passed": passed, "rows": rows,
+                        "problem": problem, "failures": failures, "passed": passed, "rows": rows, "bands": bands,
                         "log": str(run_log)})
 
     (out / "summary.json").write_text(json.dumps({"replace": args.replace, "seed": args.seed,
@@ -197,8 +218,20 @@ def main():
         group = args.expect_hold_failure
         caught = [result for result in results if result["problem"] is None
                   and any(row["group"] == group and row["hold"] for row in result["rows"])
-                  and not any(row["load"] or row["unknown"] or row["marker"] for row in result["rows"])]
+                  and not any(row["load"] or row["unknown"] or row["marker"] for row in result["rows"])
+                  and not any(band["band"] for band in result["bands"])]
         log(f"self-test: the hold check failed in group {group} in {len(caught)} of {len(results)} runs")
+        print(f"SELFTEST {'PASS' if len(caught) == len(results) else 'FAIL'}: {len(caught)} passed, "
+              f"{len(results) - len(caught)} failed")
+        sys.exit(0 if len(caught) == len(results) else 1)
+
+    # Self-test: every run must end normally, with the bench passing and only the band check failing
+    if args.expect_band_failure:
+        caught = [result for result in results if result["problem"] is None
+                  and result["verdict"].startswith("BENCH PASS")
+                  and any(band["band"] for band in result["bands"])
+                  and not any(row[kind] for row in result["rows"] for kind in FAILURES)]
+        log(f"self-test: the band check failed in {len(caught)} of {len(results)} runs")
         print(f"SELFTEST {'PASS' if len(caught) == len(results) else 'FAIL'}: {len(caught)} passed, "
               f"{len(results) - len(caught)} failed")
         sys.exit(0 if len(caught) == len(results) else 1)

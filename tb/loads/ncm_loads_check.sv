@@ -1,11 +1,13 @@
 // Segment loads and segment clocks of a group. A head register copy must load for each cycle in which a
 // lane of its segment accumulates and hold its value in all other cycles. A segment whose clock stops must
-// hold no window marker, lane enable or done, because those would wake up in a later pass. We bind this
-// into every ncm_group and read the derotator's copies and the lanes' registers by name.
+// hold no window marker, lane enable or done, because those would wake up in a later pass. The band clock
+// must stop once the group has had no pass in flight for longer than its drain. We bind this into every
+// ncm_group and read the derotator's copies and the lanes' registers by name.
 module ncm_loads_check #(
   parameter int LANES = 40,
   parameter int SEGMENT = 8,
-  parameter int COPIES = (LANES + SEGMENT - 1) / SEGMENT
+  parameter int COPIES = (LANES + SEGMENT - 1) / SEGMENT,
+  parameter int DRAIN = LANES + 4
 ) (
   input logic              clk,
   input logic              reset,
@@ -14,7 +16,8 @@ module ncm_loads_check #(
   input logic signed [7:0] rotated_i,
   input logic signed [7:0] rotated_q,
   input logic              band_open,
-  input logic [COPIES-1:0] segment_open
+  input logic [COPIES-1:0] segment_open,
+  input logic              live
 );
 
   logic [LANES-1:0]  lane_enable;
@@ -53,6 +56,40 @@ module ncm_loads_check #(
   end
 
   assign checking = reset === 1'b0 && reset_1 === 1'b0 && reset_2 === 1'b0;
+
+  // band clock in idle
+  // The band enable falls N + 6 cycles after the last live_3, so eight cycles past the drain leave margin.
+  localparam int QUIET_LIMIT = DRAIN + 8;
+
+  int     quiet_cycles;
+  longint band_checked = 0;
+  longint band_failures = 0;
+
+  always_ff @(posedge clk) begin
+    if (reset !== 1'b0 || live !== 1'b0) begin
+      quiet_cycles <= 0;
+    end else if (quiet_cycles < QUIET_LIMIT) begin
+      quiet_cycles <= quiet_cycles + 1;
+    end
+  end
+
+  band_stops : assert property (@(posedge clk) checking && quiet_cycles >= QUIET_LIMIT |-> band_open === 1'b0)
+    else begin
+      band_failures++;
+      if (band_failures <= 3) begin
+        $error("LOADS BAND: the band clock still runs %0d or more cycles after the group's last pass (%m)", quiet_cycles);
+      end
+    end
+
+  always @(posedge clk) begin
+    if ($sampled(checking) && $sampled(quiet_cycles) >= QUIET_LIMIT) begin
+      band_checked++;
+    end
+  end
+
+  final begin
+    $display("LOADS: %m band: %0d idle cycles checked, %0d band failures", band_checked, band_failures);
+  end
 
   // checks and counts per segment
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
@@ -140,7 +177,8 @@ endmodule
 
 bind ncm_group ncm_loads_check #(
   .LANES   (LANES),
-  .SEGMENT (SEGMENT)
+  .SEGMENT (SEGMENT),
+  .DRAIN   (DRAIN)
 ) u_loads_check (
   .clk          (clk),
   .reset        (reset),
@@ -149,5 +187,6 @@ bind ncm_group ncm_loads_check #(
   .rotated_i    (u_derotator.saturated_i),
   .rotated_q    (u_derotator.saturated_q),
   .band_open    (band_enable || reset),
-  .segment_open (segment_enable | {COPIES{reset}})
+  .segment_open (segment_enable | {COPIES{reset}}),
+  .live         (live_1 || live_2 || live_3 || live_4)
 );
