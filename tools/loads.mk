@@ -18,11 +18,15 @@ loads:
 # Runs on two faulty copies of ncm_group.sv. With segment_busy stuck at 1 every run must end with
 # the bench passing and the hold check failing in group 1. With segment clocks that stop without
 # waiting for the markers in flight, every run with a narrow pass after a wide one must end with
-# the marker check failing, whatever the bench says.
+# the marker check failing, whatever the bench says. With the band enable held at 1 the bench must
+# pass and only the band check fail.
 loads-selftest:
 	python3 scripts/loads/mutate_group.py --mutation busy --out $(LOADS_BUILD)/selftest/ncm_group.sv
 	$(LOADS_RUN) --replace rtl/ncm_group.sv=$(LOADS_BUILD)/selftest/ncm_group.sv --out $(LOADS_BUILD)/selftest \
 	  --tests partial workload --expect-hold-failure 1
+	python3 scripts/loads/mutate_group.py --mutation band --out $(LOADS_BUILD)/selftest_band/ncm_group.sv
+	$(LOADS_RUN) --replace rtl/ncm_group.sv=$(LOADS_BUILD)/selftest_band/ncm_group.sv --out $(LOADS_BUILD)/selftest_band \
+	  --tests partial --expect-band-failure
 	python3 scripts/loads/mutate_group.py --mutation reload --out $(LOADS_BUILD)/selftest_reload/ncm_group.sv
 	$(LOADS_RUN) --replace rtl/ncm_group.sv=$(LOADS_BUILD)/selftest_reload/ncm_group.sv \
 	  --out $(LOADS_BUILD)/selftest_reload --tests workload alternate --expect-marker-failure
