@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 CONFIG := signoff/biwa_ncm.toml
 
-.PHONY: help bench mutants coverage function test test-stages sincos signoff power-ratios power-ratios-selftest scan-shift-placed scan-shift-placed-selftest xcheck-placed
+.PHONY: help bench mutants mutant-unit-proofs mutant-unit-proofs-selftest mutant-unit-proofs-proved coverage function test test-stages sincos signoff power-ratios power-ratios-selftest scan-shift-placed scan-shift-placed-selftest xcheck-placed
 
 help:
 	@echo "make bench      testbench on the RTL (sign-off groups lock, design, bench)"
@@ -12,6 +12,7 @@ help:
 	@echo "make cts global-route route final   clock tree, routing, GDS"
 	@echo "make power      standard-cell power of the three workloads on the placed design"
 	@echo "make coverage   bench coverage of the RTL"
+	@echo "make mutant-unit-proofs mutant-unit-proofs-selftest   mutant survivors proved equal unit by unit, and the proof's self-test"
 	@echo "make views      hand-off views of the final layout and its sign-off run: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make views-check views-check-selftest   the views against the signed-off layout, and the check's self-test"
 	@echo "make check-figures scan-shift xcheck power-ratios   the project's own checks of the final layout"
@@ -35,6 +36,24 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/coverage
 
+# Mutant survivors proved equal unit by unit, and the proof's self-test on patches that change an output
+UNIT_PROOF_CASES ?=
+UNIT_PROOF_LIMIT_S ?= 1800
+UNIT_PROOF_JOBS ?= 4
+
+mutant-unit-proofs:
+	python3 scripts/mutants/unit_proofs.py --out build/mutants/unit --limit-s $(UNIT_PROOF_LIMIT_S) \
+	  --jobs $(UNIT_PROOF_JOBS) $(UNIT_PROOF_CASES)
+
+mutant-unit-proofs-selftest:
+	python3 scripts/mutants/unit_proofs.py --selftest --out build/mutants/unit_selftest --limit-s 900 --jobs 2
+
+# The cases proved so far, which CI repeats
+UNIT_PROOFS_PROVED = energy_used_2_reset
+
+mutant-unit-proofs-proved:
+	python3 scripts/mutants/unit_proofs.py --out build/mutants/unit_proved --limit-s 900 $(UNIT_PROOFS_PROVED)
+
 # Bench, coverage and mutants in one run, as CI runs them from RTL freeze on
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -53,7 +72,8 @@ include tools/mutants.mk
 # What CI runs, in order
 TEST_STAGES = function synth floorplan place equivalence early check-floorplan check-floorplan-selftest \
   scan-shift-placed scan-shift-placed-selftest xcheck-placed check-figures-selftest power-ratios-selftest \
-  loads loads-selftest review-cases review-cases-selftest pin-table-selftest
+  loads loads-selftest review-cases review-cases-selftest pin-table-selftest mutant-unit-proofs-selftest \
+  mutant-unit-proofs-proved
 
 test: $(TEST_STAGES)
 
