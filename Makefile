@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 CONFIG := signoff/biwa_ncm.toml
 
-.PHONY: help bench mutants mutant-unit-proofs mutant-unit-proofs-selftest mutant-unit-proofs-proved coverage function test test-stages sincos signoff power-ratios power-ratios-selftest scan-shift-placed scan-shift-placed-selftest xcheck-placed
+.PHONY: help bench mutants mutant-unit-proofs mutant-unit-proofs-selftest coverage function test test-stages sincos signoff power-ratios power-ratios-selftest scan-shift-placed scan-shift-placed-selftest xcheck-placed
 
 help:
 	@echo "make bench      testbench on the RTL (sign-off groups lock, design, bench)"
@@ -36,7 +36,8 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/coverage
 
-# Mutant survivors proved equal unit by unit, and the proof's self-test on patches that change an output
+# Mutant survivors proved equal unit by unit, and the self-test: patches that change an output must be
+# shown to differ, and a control that changes none must be proved equal
 UNIT_PROOF_CASES ?=
 UNIT_PROOF_LIMIT_S ?= 1800
 UNIT_PROOF_JOBS ?= 4
@@ -46,13 +47,7 @@ mutant-unit-proofs:
 	  --jobs $(UNIT_PROOF_JOBS) $(UNIT_PROOF_CASES)
 
 mutant-unit-proofs-selftest:
-	python3 scripts/mutants/unit_proofs.py --selftest --out build/mutants/unit_selftest --limit-s 900 --jobs 2
-
-# The cases proved so far, which CI repeats
-UNIT_PROOFS_PROVED = energy_used_2_reset
-
-mutant-unit-proofs-proved:
-	python3 scripts/mutants/unit_proofs.py --out build/mutants/unit_proved --limit-s 900 $(UNIT_PROOFS_PROVED)
+	python3 scripts/mutants/unit_proofs.py --selftest --out build/mutants/unit_selftest --limit-s 900 --jobs 3
 
 # Bench, coverage and mutants in one run, as CI runs them from RTL freeze on
 function:
@@ -72,8 +67,7 @@ include tools/mutants.mk
 # What CI runs, in order
 TEST_STAGES = function synth floorplan place equivalence early check-floorplan check-floorplan-selftest \
   scan-shift-placed scan-shift-placed-selftest xcheck-placed check-figures-selftest power-ratios-selftest \
-  loads loads-selftest review-cases review-cases-selftest pin-table-selftest mutant-unit-proofs-selftest \
-  mutant-unit-proofs-proved
+  loads loads-selftest review-cases review-cases-selftest pin-table-selftest mutant-unit-proofs-selftest
 
 test: $(TEST_STAGES)
 

@@ -249,10 +249,36 @@ Survivors of the current draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the RTL with segment clock gates the mutant check catches 25 of 30, one
-short of its bar. None of the four survivors below was found to reach a port,
-so no bench test was added. The ``used_2``, ``replica_q_4`` and ``live_3`` mutants
-were each applied to a copy of the RTL, and ``make bench`` passed on each, all
-twelve runs. The ``segment_busy`` mutant was not run again here.
+short of its bar, and 17 of 20 in control logic (r20). Each survivor, with
+what answers it:
+
+======================================  =======  ===========================================================
+Survivor                                Draw     Answer
+======================================  =======  ===========================================================
+``used_2[1]`` at 1 (energy, line 201)   all      argument below; the unit proof shows that the unit's own
+                                                 port differs
+``live_3`` at 1 in the band enable      all      caught by the band check of ``make loads``; unit proof
+(group, line 218)                                undecided
+``replica_q_4`` cleared outside the     all      argument below; unit proof undecided
+live cycles (group, line 198)
+``segment_busy`` at 1 (group, line      all      caught by the hold check of ``make loads``; unit proof
+305)                                             undecided
+RSRP clamp never taken (tracking,       all      argument under Mutants; no unit proof, because the unit's
+line 374)                                        input would need the energy bound
+``read_timing_valid`` high in reset     control  argument under Mutants; the unit's own port differs
+(scheduler, line 456)
+lane ``last`` without reset (lane,      control  argument under Mutants; unit proof undecided
+line 49)
+``best_energy_5`` loaded in every       control  argument under Mutants; unit proof undecided
+cycle (energy, line 338)
+======================================  =======  ===========================================================
+
+No bench test was found for any of them, since none reaches a port in any
+run we could build. The ``used_2``, ``replica_q_4`` and ``live_3`` mutants
+were each applied to a copy of the RTL, and ``make bench`` passed on each,
+all twelve runs. The two ``make loads`` checks read registers inside the
+group, so the sign-off command's draw still counts those two mutants as
+survivors. The unit proofs are described below.
 
 ``u_energy.used_2[1]`` loaded with 1 in every cycle. The mutant adds group
 1's PSS and SSS energies to the peak search of a pass with F = 1. The case
@@ -303,8 +329,73 @@ register copies in every cycle. The lanes isolate the sample while they are
 not enabled, so only power changes. The segment-load check above catches it.
 
 None of the four changes a port in any run, so the draw stays one short of
-its bar until a mutant that the bench can see is drawn. Equivalence of the
-mutated and unmutated groups was not proved with the equivalence tool.
+its bar until a mutant that the bench can see is drawn, or the sign-off
+command's own proof decides one of them (signoff/pending gives the item).
+
+Unit proofs
+~~~~~~~~~~~
+
+``make mutant-unit-proofs`` takes each survivor's patch and proves the
+patched module equal to the original at that module's ports, for every
+input sequence from a start of zeros. The equivalence tool left each
+survivor undecided, so this step runs on Yosys and ABC
+(``scripts/mutants/unit_proofs.py``). Yosys builds a miter of the two copies
+of the module with its subtree, and the kit's clock gates become enables of
+the registers behind them. This equals the latch cells because every enable
+in the design comes from rising-edge registers of the same clock. Two inputs
+are held as the rest of the design holds them: ``scan_en`` at 0, and every
+pulse of ``reset`` lasts at least two cycles. The synchronizer gives that,
+because its two flops with a clear refill over two edges after any clear
+(specification, Reset of each domain). ABC's ``bmc3`` then searches 30 cycles for a
+difference at an output, and its property-directed reachability (``pdr``)
+either proves that none exists or finds one, within 1,800 s.
+
+A proof at a unit's ports is stronger than the mutant check needs, since the
+unit's inputs are free. So a difference at the unit's port does not show the
+mutant at a top port, and only an equal verdict counts.
+``make mutant-unit-proofs-selftest`` (in CI) runs two patches that change an
+output, which must be shown to differ, and a control that must be proved
+equal. The control is ``used_2`` loaded with 0010 in reset or abort instead
+of 0000, which changes no output only because ``sss_2`` is cleared with it
+and ``used_2`` is reloaded whenever ``sss_2`` can rise again, so the proof
+has to find that relation between registers.
+
+The results come from ``make mutant-unit-proofs UNIT_PROOF_JOBS=7``, which
+then ran the control among the cases, from a run of ``energy_used_2`` alone
+and from ``make mutant-unit-proofs-selftest``, all on this RTL with one
+thread for each case. The number after each survivor's draw is its number in
+the sign-off command's ``mutants.csv``.
+
+=============================================  =================  =========  =======================================
+Case (draw, number)                            Unit               Result     Time, and what was seen
+=============================================  =================  =========  =======================================
+``energy_used_2`` (all, 0)                     ``ncm_energy``     differs    26 s. A free input gives group 1 a
+                                                                             result in a pass that leaves group 1
+                                                                             out, which no masked group does at top
+``group_band_live_3`` (all, 6)                 ``ncm_group``      undecided  1,800 s of search, depth 7
+``group_replica_q_4`` (all, 25)                ``ncm_group``      undecided  1,800 s, depth 6
+``group_segment_busy`` (all, 30)               ``ncm_group``      undecided  1,800 s, depth 6
+``tracking_rsrp_clamp`` (all, 31)              not run            none       The clamp is reachable at the unit's
+                                                                             ports, whose energy input is free
+``scheduler_read_timing_valid`` (control, 93)  ``ncm_scheduler``  differs    13 s. ``beam_timing`` is a port of the
+                                                                             unit and takes the context read data
+                                                                             in the cycle after reset
+``lane_last_reset`` (control, 101)             ``ncm_group``      undecided  1,800 s, depth 5
+``energy_best_energy_5`` (control, 103)        ``ncm_energy``     undecided  1,800 s, depth 4
+``control_energy_used_2_reset``                ``ncm_energy``     equal      151 s (control of the self-test)
+``selftest_energy_tie``                        ``ncm_energy``     differs    27 s, cycle 8 (self-test)
+``selftest_group_replica``                     ``ncm_group``      differs    54 s, cycle 7 (self-test)
+=============================================  =================  =========  =======================================
+
+Every survivor of the current draw is therefore still argued, not proved.
+The undecided proofs reached depth 4 to 7 of the property-directed search
+after 30 minutes. The relation that each needs (a register may differ while
+no lane or output reads it) runs through wide data registers, the 40 lanes'
+accumulators in a group and the 35-bit energies in ``ncm_energy``, which the
+search could not bound. With a one-cycle reset, which the synchronizer never
+gives, the ``live_3`` patch does change ``out_i`` at the group's port: the
+band of the original stops with the output register still holding the result
+bus taken at the reset edge, while the patched band runs on and takes zero.
 
 Review cases
 ------------
@@ -341,14 +432,16 @@ Known weaknesses
 * The runs at 2.3 ns start write frames 14 ring cycles (32.2 ns) apart, which
   the interface does not promise at that clock. The crossing's handshake
   takes about 20 ns there.
-* No survivor of the mutant check is proved, so ``make mutant-proofs``
-  fails and is not part of ``make test``. Each survivor rests on the
-  argument given under Mutants.
-* The ``segment_busy`` survivor is caught only by the segment-load check,
-  which reads names inside the group and so runs on the RTL alone, with the
-  ``partial``, ``workload`` and ``alternate`` runs. The sign-off command's
-  draw still counts it as a survivor, since its bench also runs on the flat
-  netlist. The marker assertion, too, runs on the RTL alone.
+* No survivor of the mutant check is proved, so ``make mutant-proofs`` and
+  ``make mutant-unit-proofs`` fail and are not part of ``make test``. Each
+  survivor rests on the argument given under Mutants, and two of them on the
+  segment-load check as well.
+* The ``segment_busy`` and ``live_3`` survivors are caught only by the
+  segment-load check, which reads names inside the group and so runs on the
+  RTL alone, with the ``partial``, ``workload`` and ``alternate`` runs. The
+  sign-off command's draw still counts them as survivors, since its bench
+  also runs on the flat netlist. The marker assertion, too, runs on the RTL
+  alone.
 * The scan shift check runs without delays, so it shows the chains' wiring,
   order, polarity and clocks but not their hold timing, which only the
   sign-off timing covers. Capture through D with ``scan_en`` low, a reset

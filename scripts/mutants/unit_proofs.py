@@ -168,34 +168,38 @@ def main():
     parser.add_argument("--search-frames", type=int, default=30, help="depth of the bounded search")
     parser.add_argument("--search-s", type=int, default=120, help="time for the bounded search")
     parser.add_argument("--selftest", action="store_true",
-                        help="run the cases that change an output, which must be shown to differ")
+                        help="run the self-test cases instead: patches that change an output, which must be shown "
+                             "to differ, and controls that change none, which must be proved equal")
     parser.add_argument("--jobs", type=int, default=1, help="cases run side by side, one thread each")
     parser.add_argument("names", nargs="*", help="cases to run (default: all of the kind)")
     args = parser.parse_args()
 
     cases = tomllib.loads(CASES.read_text())["case"]
     chosen = {name: case for name, case in cases.items()
-              if case.get("selftest", False) == args.selftest and (not args.names or name in args.names)}
+              if ("selftest" in case) == args.selftest and (not args.names or name in args.names)}
     unknown = [name for name in args.names if name not in cases]
     if unknown or not chosen:
         log(f"no such case: {', '.join(unknown) or 'none chosen'}")
         sys.exit(2)
 
-    wanted = "differs" if args.selftest else "equal"
+    def wanted(case):
+        return case.get("selftest", "equal")
+
     def run(item):
         name, case = item
         log(f"{name} ({case['top']}) ...")
         result = prove(name, case, args)
-        result["pass"] = result["verdict"] == wanted
+        result["pass"] = result["verdict"] == wanted(case)
+        result["wanted"] = wanted(case)
         log(f"{name}: {result['verdict']} after {result['seconds']} s, {result['detail']}")
         return result
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         results = list(pool.map(run, chosen.items()))
 
-    rows = [f"{'case':28} {'s':>6}  {'verdict':10} detail"]
-    rows += [f"{result['name']:28} {result['seconds']:>6}  {result['verdict']:10} {result['detail']}"
-             for result in results]
+    rows = [f"{'case':28} {'s':>6}  {'wanted':8} {'verdict':10} detail"]
+    rows += [f"{result['name']:28} {result['seconds']:>6}  {result['wanted']:8} {result['verdict']:10} "
+             f"{result['detail']}" for result in results]
     Path(args.out).mkdir(parents=True, exist_ok=True)
     (Path(args.out) / "results.txt").write_text("\n".join(rows) + "\n")
     print("\n".join(rows))
@@ -203,9 +207,9 @@ def main():
     missed = [result["name"] for result in results if not result["pass"]]
     kind = "UNIT PROOF SELFTEST" if args.selftest else "UNIT PROOFS"
     if missed:
-        print(f"{kind} FAIL: {len(missed)} of {len(results)} not {wanted}: {', '.join(missed)}")
+        print(f"{kind} FAIL: {len(missed)} of {len(results)} not as expected: {', '.join(missed)}")
         sys.exit(1)
-    print(f"{kind} PASS: {len(results)} of {len(results)} {wanted}")
+    print(f"{kind} PASS: {len(results)} of {len(results)} as expected")
 
 
 if __name__ == "__main__":

@@ -13,9 +13,11 @@ SS, 0.63 V, 100 C) with seven SRAMs.
 
 ## Release 1.0
 
-Release 1.0 is commit 763c478. The commits after it change no input of the
-build: they add its run record, the record of figures that its run wrote
-(`runs/signoff.csv`), its figures in the documents and this file. It holds the RTL and its
+Release 1.0 is commit 763c478. The commits after it change neither the
+layout nor any figure of its sign-off run: they add its run record, the record of figures
+that its run wrote (`runs/signoff.csv`), its figures in the documents and this
+file, and later the segment-load check's band check and the unit proofs of
+mutant survivors (doc/verification.rst, Mutants). It holds the RTL and its
 testbench, the constraints of both modes, the flow that builds the
 layout to GDS with its ECO stage, the sign-off configuration, the project's
 own checks, and `make views`, which writes the hand-off views (GDS, abstract
@@ -33,8 +35,9 @@ layout (run r20, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
 of 763c478) ended SIGNOFF OPEN with 27 checks passed: every check passed
 except the mutant check, which catches 25 of 30 drawn mutants against its bar of 26 and stands
 in `signoff/pending`. The five survivors change only power or an unreachable
-clamp, no bench test reaches a port with them, and the equivalence tool's
-proofs of them ended undecided (doc/verification.rst, Mutants). A run with
+clamp, and no bench test reaches a port with them. The segment-load check
+catches two of them inside the group, where the bench cannot look, and no
+proof of any of them has ended (doc/verification.rst, Mutants). A run with
 `--release` fails while any item is open, so the release bars were last
 passed on the r15 layout (run r16). Every own check passed on the r20
 layout, and `make views-check` passed on its views.
@@ -85,14 +88,19 @@ and a check against the signed-off layout.
 Open and known weaknesses (doc/verification.rst has the full list):
 
 - the mutant check catches 25 of 30, one under its bar, and stands in
-  `signoff/pending`; no survivor is proved, since the equivalence tool's
-  proofs ended undecided after 600 s each;
+  `signoff/pending`; `make loads` catches the `live_3` and `segment_busy`
+  survivors inside the group, and no survivor is proved, since the
+  equivalence tool's proofs (600 s each) and the unit proofs of
+  `make mutant-unit-proofs` (1,800 s each) ended undecided or showed the
+  unit's own port change;
 - partial-load power at SS is 41.5% and idle 15.0%; the limits are judged
   at TT;
 - the group bands of the plan were tried and dropped (runs/r18); the
   placer chooses where each group lies, and the specification follows it;
-- the clock tree grew from 1,489 buffers (r15) to about 2,100 with the
-  segment gates, and the cause was not found;
+- the release layout's clock tree has 1,452 buffers against r15's 1,489
+  (runs/r21); the 2,113 of the r19 layout, with the same gates and settings,
+  came from the tree builder cutting the lanes into smaller clusters, and
+  what made it do so there was not found;
 - the SRAM views are typical only, so SRAM paths, power and IR drop are
   estimates; the kit has no LVS deck and sign-off's DRC judges only the
   rules that stock blocks keep.
@@ -108,7 +116,7 @@ placement, the equivalence check of the placed netlist against the RTL,
 early sign-off on the placed DEF, the floorplan and scan check, the scan
 shift and four-state checks on the placed netlist, the segment-load check and
 the review's directed cases on the RTL, and the self-tests of the project's
-checks. `make signoff` builds
+checks, that of the unit proofs of mutant survivors among them. `make signoff` builds
 the level from the RTL to GDS (`synth floorplan place cts global-route route
 eco final`), runs the whole sign-off run and then the project's own checks
 (`check-figures`, `scan-shift`, `xcheck`, `power-ratios`); it took about an
@@ -131,7 +139,7 @@ The project needs these installed tools:
   with OpenROAD-flow-scripts for the layout stages; [tools/](tools/README.rst)
   lists them, their versions and which one runs each step.
 - Verilator (the sign-off command runs the bench in it), OpenROAD for layout
-  pictures, Python 3.
+  pictures, Yosys and ABC for the unit proofs of mutant survivors, Python 3.
 
 ## Layout of the repository
 
