@@ -259,8 +259,8 @@ Survivor                                Draw     Answer
                                                  port differs
 ``live_3`` at 1 in the band enable      all      caught by the band check of ``make loads``; unit proof
 (group, line 218)                                undecided
-``replica_q_4`` cleared outside the     all      argument below; unit proof undecided
-live cycles (group, line 198)
+``replica_q_4`` cleared outside the     all      proved equal at ``ncm_group``'s ports by the unit proof
+live cycles (group, line 198)                    (with a cut, below)
 ``segment_busy`` at 1 (group, line      all      caught by the hold check of ``make loads``; unit proof
 305)                                             undecided
 RSRP clamp never taken (tracking,       all      argument under Mutants; no unit proof, because the unit's
@@ -307,9 +307,13 @@ the other eight runs          0                                0
 ============================  ===============================  ==========================
 
 The one nonzero term comes from the random start of ``power_up``, at 470 ns,
-and that run still passes with the mutant. It was not traced further. The
-probe reads names inside the design, so it ran in a copy of the bench and is
-not part of it.
+and that run still passes with the mutant. A second probe on the release RTL,
+with the start that the sign-off command gives each run (all ones, and
+random in ``power_up``), printed every cycle in which ``sss_2`` is high,
+``used_2[1]`` low and either group 1 term nonzero. It found one, at time 0
+in ``power_up``, before the reset has reached the energy unit, and none in
+the other eleven runs. Both probes read names inside the design, so they
+ran in a copy of the bench and are not part of it.
 
 ``replica_q_4`` cleared outside ``live_3`` and ``live_4`` (all four groups in
 the patch). The chain carries the bit into lane k only k cycles later, and a
@@ -350,46 +354,63 @@ because its two flops with a clear refill over two edges after any clear
 difference at an output, and its property-directed reachability (``pdr``)
 either proves that none exists or finds one, within 1,800 s.
 
+A case may compare the group at a cut instead of at ``out_i`` and ``out_q``.
+Each lane's enable, first and last markers, done, signed replica bits and
+isolated samples, and the band and segment enables, become outputs of both
+copies, and ``out_i`` and ``out_q`` are taken off the comparison. Those two
+are computed from the cut alone, by the lanes' accumulators, the result bus
+and the output register, which the patch does not touch and which start
+from the same zeros in both copies. Equal cut signals in every cycle
+therefore give equal ``out_i`` and ``out_q``, and the search no longer has to
+carry the 40 lanes' accumulators. ``tests/cases/mutants/unit_proofs.toml``
+names each case's cut.
+
 A proof at a unit's ports is stronger than the mutant check needs, since the
 unit's inputs are free. So a difference at the unit's port does not show the
 mutant at a top port, and only an equal verdict counts.
 ``make mutant-unit-proofs-selftest`` (in CI) runs two patches that change an
-output, which must be shown to differ, and a control that must be proved
-equal. The control is ``used_2`` loaded with 0010 in reset or abort instead
+output, one of them also at the cut, which must be shown to differ, and a
+control that must be proved equal. The control is ``used_2`` loaded with 0010 in reset or abort instead
 of 0000, which changes no output only because ``sss_2`` is cleared with it
 and ``used_2`` is reloaded whenever ``sss_2`` can rise again, so the proof
 has to find that relation between registers.
 
-The results come from ``make mutant-unit-proofs UNIT_PROOF_JOBS=7``, which
-then ran the control among the cases, from a run of ``energy_used_2`` alone
-and from ``make mutant-unit-proofs-selftest``, all on this RTL with one
-thread for each case. The number after each survivor's draw is its number in
+The results come from ``make mutant-unit-proofs UNIT_PROOF_JOBS=7``, from
+runs of single cases after the cuts were added (``energy_used_2``,
+``group_replica_q_4``, ``group_segment_busy`` and ``lane_last_reset``) and
+from ``make mutant-unit-proofs-selftest``, all on this RTL with one thread
+for each case. The number after each survivor's draw is its number in
 the sign-off command's ``mutants.csv``.
 
-=============================================  =================  =========  =======================================
+=============================================  =================  =========  ======================================
 Case (draw, number)                            Unit               Result     Time, and what was seen
-=============================================  =================  =========  =======================================
+=============================================  =================  =========  ======================================
 ``energy_used_2`` (all, 0)                     ``ncm_energy``     differs    26 s. A free input gives group 1 a
                                                                              result in a pass that leaves group 1
                                                                              out, which no masked group does at top
 ``group_band_live_3`` (all, 6)                 ``ncm_group``      undecided  1,800 s of search, depth 7
-``group_replica_q_4`` (all, 25)                ``ncm_group``      undecided  1,800 s, depth 6
-``group_segment_busy`` (all, 30)               ``ncm_group``      undecided  1,800 s, depth 6
+``group_replica_q_4`` (all, 25)                ``ncm_group``      equal      210 s, at the cut
+``group_segment_busy`` (all, 30)               ``ncm_group``      undecided  1,800 s, depth 6, and at the cut
+                                                                             depth 5
 ``tracking_rsrp_clamp`` (all, 31)              not run            none       The clamp is reachable at the unit's
                                                                              ports, whose energy input is free
 ``scheduler_read_timing_valid`` (control, 93)  ``ncm_scheduler``  differs    13 s. ``beam_timing`` is a port of the
                                                                              unit and takes the context read data
                                                                              in the cycle after reset
-``lane_last_reset`` (control, 101)             ``ncm_group``      undecided  1,800 s, depth 5
+``lane_last_reset`` (control, 101)             ``ncm_group``      undecided  1,800 s, depth 5, and at the cut
+                                                                             depth 41; a longer run is under way
 ``energy_best_energy_5`` (control, 103)        ``ncm_energy``     undecided  1,800 s, depth 4
-``control_energy_used_2_reset``                ``ncm_energy``     equal      151 s (control of the self-test)
-``selftest_energy_tie``                        ``ncm_energy``     differs    27 s, cycle 8 (self-test)
-``selftest_group_replica``                     ``ncm_group``      differs    54 s, cycle 7 (self-test)
-=============================================  =================  =========  =======================================
+``control_energy_used_2_reset``                ``ncm_energy``     equal      145 s (control of the self-test)
+``selftest_energy_tie``                        ``ncm_energy``     differs    23 s, cycle 8 (self-test)
+``selftest_group_replica``                     ``ncm_group``      differs    39 s, cycle 7 (self-test)
+``selftest_group_replica_cut``                 ``ncm_group``      differs    11 s, cycle 5, at the cut (self-test)
+=============================================  =================  =========  ======================================
 
-Every survivor of the current draw is therefore still argued, not proved.
-The undecided proofs reached depth 4 to 7 of the property-directed search
-after 30 minutes. The relation that each needs (a register may differ while
+Of the five survivors of the current draw, ``replica_q_4`` is proved equal
+at its unit, two more are caught by ``make loads``, and ``used_2`` and the
+clamp rest on their arguments. The undecided proofs reached depth 4 to 7 of
+the property-directed search after 30 minutes, apart from ``lane_last_reset``
+at the cut. The relation that each needs (a register may differ while
 no lane or output reads it) runs through wide data registers, the 40 lanes'
 accumulators in a group and the 35-bit energies in ``ncm_energy``, which the
 search could not bound. With a one-cycle reset, which the synchronizer never
@@ -432,10 +453,10 @@ Known weaknesses
 * The runs at 2.3 ns start write frames 14 ring cycles (32.2 ns) apart, which
   the interface does not promise at that clock. The crossing's handshake
   takes about 20 ns there.
-* No survivor of the mutant check is proved, so ``make mutant-proofs`` and
-  ``make mutant-unit-proofs`` fail and are not part of ``make test``. Each
-  survivor rests on the argument given under Mutants, and two of them on the
-  segment-load check as well.
+* Of the survivors of the mutant check only ``replica_q_4`` is proved, so
+  ``make mutant-proofs`` and ``make mutant-unit-proofs`` fail and are not
+  part of ``make test``. The others rest on the argument given under
+  Mutants, and two of them on the segment-load check as well.
 * The ``segment_busy`` and ``live_3`` survivors are caught only by the
   segment-load check, which reads names inside the group and so runs on the
   RTL alone, with the ``partial``, ``workload`` and ``alternate`` runs. The
@@ -453,7 +474,9 @@ Known weaknesses
 * The mutant check catches 25 of 30 on the release RTL, one under its bar,
   and stands in ``signoff/pending``. Its five survivors change only power
   (``used_2``, ``live_3`` in the band enable, ``replica_q_4``,
-  ``segment_busy``) or are unreachable (the RSRP clamp).
+  ``segment_busy``) or are unreachable (the RSRP clamp). The unit proof of
+  ``replica_q_4`` does not move the check's count, which takes only its own
+  proof.
 * Partial-load power meets its limit by 2.9 points at TT on the release
   layout (37.1% of full load), and idle by 6.2 points (8.8%). At SS, where
   leakage is about eight times larger, partial load is 41.5% and idle

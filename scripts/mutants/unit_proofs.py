@@ -28,13 +28,13 @@ read_slang {defines} --top {top} {golden} {stub}
 hierarchy -top {top}
 proc
 flatten
-rename {top} golden
+{cut}rename {top} golden
 design -stash stash_golden
 read_slang {defines} --top {top} {mutated} {stub}
 hierarchy -top {top}
 proc
 flatten
-rename {top} mutated
+{cut}rename {top} mutated
 design -stash stash_mutated
 design -copy-from stash_golden -as golden golden
 design -copy-from stash_mutated -as mutated mutated
@@ -109,8 +109,14 @@ def build(case, out):
     stub = out / CLOCK_GATE_STUB.name
     shutil.copy2(CLOCK_GATE_STUB, stub)
     defines = " ".join(f"-G {key}={value}" for key, value in case.get("parameters", {}).items())
+    # A cut compares named inner signals as outputs and takes outputs that only they feed off the miter
+    cut = ""
+    if case.get("cut"):
+        cut += "expose " + " ".join(f"w:{name}" for name in case["cut"]) + "\n"
+    if case.get("uncompared"):
+        cut += "delete -port " + " ".join(f"w:{name}" for name in case["uncompared"]) + "\n"
     (out / "miter.ys").write_text(MITER_SCRIPT.format(defines=defines, top=top, golden=golden,
-                                                      mutated=mutated, stub=stub.name))
+                                                      mutated=mutated, stub=stub.name, cut=cut))
     (out / "aiger.ys").write_text(AIGER_SCRIPT)
     steps = [["yosys", "-q", "-l", "miter.log", "miter.ys"],
              [sys.executable, str(Path(__file__).parent.resolve() / "gates_to_enables.py"),
@@ -136,15 +142,16 @@ def prove(name, case, args):
         return {"name": name, "verdict": "error", "detail": problem, "seconds": round(time.time() - start)}
 
     text = ""
+    limit_s = max(args.limit_s, case.get("limit_s", 0))
     for script in (SEARCH_SCRIPT.format(frames=args.search_frames, limit=args.search_s),
-                   ABC_SCRIPT.format(limit=args.limit_s)):
+                   ABC_SCRIPT.format(limit=limit_s)):
         command = ["yosys-abc", "-c", script]
         (out / "abc.cmd").open("a").write(" ".join(command) + "\n")
         try:
-            run = subprocess.run(command, cwd=out, capture_output=True, text=True, timeout=args.limit_s + 300)
+            run = subprocess.run(command, cwd=out, capture_output=True, text=True, timeout=limit_s + 300)
             text += run.stdout + run.stderr
         except subprocess.TimeoutExpired:
-            text += f"stopped after {args.limit_s + 300} s\n"
+            text += f"stopped after {limit_s + 300} s\n"
         if DIFFERS.search(text):
             break
     (out / "abc.log").write_text(text)

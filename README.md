@@ -36,8 +36,10 @@ of 763c478) ended SIGNOFF OPEN with 27 checks passed: every check passed
 except the mutant check, which catches 25 of 30 drawn mutants against its bar of 26 and stands
 in `signoff/pending`. The five survivors change only power or an unreachable
 clamp, and no bench test reaches a port with them. The segment-load check
-catches two of them inside the group, where the bench cannot look, and no
-proof of any of them has ended (doc/verification.rst, Mutants). A run with
+catches two of them inside the group, where the bench cannot look, and a
+unit proof shows a third, `replica_q_4`, equal at its group's ports; the
+check counts only its own proof, which decided none of them
+(doc/verification.rst, Mutants). A run with
 `--release` fails while any item is open, so the release bars were last
 passed on the r15 layout (run r16). Every own check passed on the r20
 layout, and `make views-check` passed on its views.
@@ -89,10 +91,11 @@ Open and known weaknesses (doc/verification.rst has the full list):
 
 - the mutant check catches 25 of 30, one under its bar, and stands in
   `signoff/pending`; `make loads` catches the `live_3` and `segment_busy`
-  survivors inside the group, and no survivor is proved, since the
-  equivalence tool's proofs (600 s each) and the unit proofs of
-  `make mutant-unit-proofs` (1,800 s each) ended undecided or showed the
-  unit's own port change;
+  survivors inside the group, `make mutant-unit-proofs` proves
+  `replica_q_4` equal at its group's ports, and `used_2` and the RSRP clamp
+  rest on arguments, since the equivalence tool's proofs (600 s each) and
+  the unit proofs (1,800 s each) ended undecided or showed the unit's own
+  port change;
 - partial-load power at SS is 41.5% and idle 15.0%; the limits are judged
   at TT;
 - the group bands of the plan were tried and dropped (runs/r18); the
