@@ -388,18 +388,19 @@ Case (draw, number)                            Unit               Result     Tim
 ``energy_used_2`` (all, 0)                     ``ncm_energy``     differs    26 s. A free input gives group 1 a
                                                                              result in a pass that leaves group 1
                                                                              out, which no masked group does at top
-``group_band_live_3`` (all, 6)                 ``ncm_group``      undecided  1,800 s of search, depth 7
+``group_band_live_3`` (all, 6)                 ``ncm_group``      undecided  1,800 s of search, depth 7, and
+                                                                             3,600 s, depth 7
 ``group_replica_q_4`` (all, 25)                ``ncm_group``      equal      210 s, at the cut
 ``group_segment_busy`` (all, 30)               ``ncm_group``      undecided  1,800 s, depth 6, and at the cut
-                                                                             depth 5
+                                                                             1,800 s, depth 5, and 3,600 s, depth 6
 ``tracking_rsrp_clamp`` (all, 31)              not run            none       The clamp is reachable at the unit's
                                                                              ports, whose energy input is free
 ``scheduler_read_timing_valid`` (control, 93)  ``ncm_scheduler``  differs    13 s. ``beam_timing`` is a port of the
                                                                              unit and takes the context read data
                                                                              in the cycle after reset
 ``lane_last_reset`` (control, 101)             ``ncm_group``      undecided  1,800 s, depth 5, and at the cut
-                                                                             depth 41; a longer run is under way
-``energy_best_energy_5`` (control, 103)        ``ncm_energy``     undecided  1,800 s, depth 4
+                                                                             5,400 s, depth 57
+``energy_best_energy_5`` (control, 103)        ``ncm_energy``     undecided  1,800 s and 3,600 s, depth 4
 ``control_energy_used_2_reset``                ``ncm_energy``     equal      145 s (control of the self-test)
 ``selftest_energy_tie``                        ``ncm_energy``     differs    23 s, cycle 8 (self-test)
 ``selftest_group_replica``                     ``ncm_group``      differs    39 s, cycle 7 (self-test)

@@ -94,8 +94,8 @@ Open and known weaknesses (doc/verification.rst has the full list):
   survivors inside the group, `make mutant-unit-proofs` proves
   `replica_q_4` equal at its group's ports, and `used_2` and the RSRP clamp
   rest on arguments, since the equivalence tool's proofs (600 s each) and
-  the unit proofs (1,800 s each) ended undecided or showed the unit's own
-  port change;
+  the unit proofs (1,800 to 5,400 s) ended undecided or showed the unit's
+  own port change;
 - partial-load power at SS is 41.5% and idle 15.0%; the limits are judged
   at TT;
 - the group bands of the plan were tried and dropped (runs/r18); the
