@@ -1,6 +1,10 @@
 # Sign-off configuration of the Biwa-NCM hard macro
 include = "signoff/biwa_ncm.limits.toml"
 design = "design.json"
+# Every time-out of the sign-off command times 3. The whole runs from r14 to r20 ended inside them, with
+# drc, ir and gatesim at 36 to 41 minutes of a 42-minute run at -j 12 (run r20); patience 1 was not tried.
+# Patience 10 gains nothing that the run needs: the mutant check's proofs keep their CPU limits of 20 and
+# 24 s there too (run r22, signoff/pending).
 patience = 3
 
 # The flow's build folder; another is given by -D flow=FOLDER
