@@ -639,9 +639,9 @@ names its input files, and a part that can't run fails.
 =====================  ====================================================================
 Part                   What it holds
 =====================  ====================================================================
-``timing_SS``,         every setup, hold and clock-to-output arc (late and early) of the SS
-``timing_FF``          and FF models against flat timing of the routed database with the same
-                       corner's sign-off parasitics, within the tolerance below
+``timing_SS``,         every setup, hold and clock-to-output arc (late and early) of the SS, TT
+``timing_TT``,         and FF models against flat timing of the routed database with the same
+``timing_FF``          corner's sign-off parasitics, within the tolerance below
 ``lef_*``              size against the DEF's die, every signal pin by name, layer, edge and
                        shape, VDD and VSS pins equal to the DEF's M9 straps with no M9
                        obstruction over them, and an obstruction over every other layer that
@@ -651,7 +651,7 @@ Part                   What it holds
                        the netlist, its scan outputs taken off, proved equal to the RTL by the
                        equivalence tool (``views-equivalence``)
 ``sdc_MODE_CORNER``    each mode's SDC read in a fresh OpenSTA session on the handed-off netlist
-                       and parasitics at SS and FF: no message while reading, and nothing from
+                       and parasitics at SS, TT and FF: no message while reading, and nothing from
                        ``check_setup`` (unconstrained endpoints, unclocked registers, inputs
                        without delay, loops)
 =====================  ====================================================================
@@ -687,6 +687,17 @@ and is the sum of three terms:
 The driving cell against a ramp of the same slew is reported for the record
 and is not part of the tolerance, since the parent's timer computes its own
 driver into the model's pin capacitance.
+
+Setup is compared in a third flat run. Paths from several inputs merge at
+the same gates, so the setup of one input depends on the slews of the
+others, which one Liberty arc cannot express. The model writer takes the
+other inputs at their slew limit (``max_transition``, about 320 ps) when it
+writes an input's setup arc, so the third run raises the late ramps of all
+other data inputs to the model's limits and keeps the input's own ramp. The
+check prints by how much setup falls with the other inputs at their ramps
+instead. That is the model's pessimism toward a parent whose inputs are
+faster, up to 0.89 ps at SS, 0.53 ps at TT and 0.54 ps at FF on the release
+layout. Hold is not affected, since only the late ramps are raised.
 
 The check was run on the layout that ``make signoff`` built from a clean
 checkout of commit 668bd8d, the r15 design, and on that run's sign-off
@@ -741,12 +752,27 @@ modes read with no message and no unconstrained endpoint, giving the
 sign-off run's worst slacks (setup +80.89 ps at SS, hold +10.96 ps at FF in
 ``func``). Its self-test failed its five damaged inputs again.
 
+The TT model was added to the check afterwards, on the same release layout.
+Its first run failed 13 TT setup arcs (``ring_in[0]`` to ``[5]``,
+``cmd_data[30]`` and ``[31]``), the model being up to 0.86 ps larger than
+flat timing against tolerances of 0.57 to 0.61 ps. Two effects add up there.
+The model writes setup with the other inputs at their slew limits, which
+accounts for about 0.5 ps on each of those arcs and is the reason for the
+third flat run above. The rest is interpolation along the clock's slew axis.
+At TT the clock ports' ramps (27.6 to 32.6 ps) fall between the model's table
+points of 20 and 40 ps, where the root clock buffer's delay bends, so the
+model's clock latency there is up to 0.34 ps low. At SS and FF the ramps lie
+near table points. With the third run every TT arc passes, the largest
+against its tolerance being ``ring_in[3]``'s setup (+0.36 ps against
+0.58 ps), and the whole check passes 23 items on the release layout. TT hold
+arcs come out up to 0.32 ps under flat timing, inside their tolerance.
+
 Open and not checked:
 
 * The tolerance is wide where the model's load axis is sparse: up to 7.4 ps on
   the late arc of ``scan_out[1]`` at SS, whose difference is 0.29 ps. An
   error in the model smaller than that would pass there.
-* The TT model, the clock pins' tree and pulse-width arcs and the model of
+* The clock pins' tree and pulse-width arcs and the model of
   shift mode (none is written) are not compared, and ``scan_en`` and
   ``scan_mode``, which the functional mode holds, have no arcs. The reset
   inputs are compared as recovery arcs, not against their one-period bound.

@@ -51,7 +51,7 @@ views-write:
 # the netlist against the sign-off run and the RTL, and the SDC in a fresh timer session
 
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)_check
-VIEWS_CHECK_CORNERS = SS FF
+VIEWS_CHECK_CORNERS = SS TT FF
 VIEWS_TIMER = $(call tool_path,sta) -no_init -no_splash -exit
 VIEWS_CHECK_ARGUMENTS = --config $(CONFIG) --flow $(FLOW_BUILD) --model-sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
   --clock-port clk=clk --clock-port ring_clk=ring_clk \
@@ -61,7 +61,8 @@ VIEWS_CHECK_ARGUMENTS = --config $(CONFIG) --flow $(FLOW_BUILD) --model-sdc $(VI
   --signed-def $(VIEWS_SIGNOFF)/layout/final.def --equivalence $(VIEWS_EQUIV_DIR)/status
 
 # Each port is timed twice at each corner: behind the SDC's driving cells, and then with ramps of the
-# slews that those gave, which is the boundary that the timing model assumes.
+# slews that those gave, which is the boundary that the timing model assumes. The setup of each input
+# is timed once more with the other inputs at the model's slew limits, as the model takes them.
 views-check:
 	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
 	$(MAKE) --no-print-directory views-equivalence || echo "views-check: the equivalence run failed, see $(VIEWS_EQUIV_DIR)"
@@ -71,16 +72,22 @@ views-check:
 	  PORT_REPORT=$(VIEWS_CHECK_DIR)/driver_$(corner).txt \
 	  $(LAYOUT_SCRIPT) scripts/views/port_timing.tcl > $(VIEWS_CHECK_DIR)/driver_$(corner).log 2>&1 && \
 	python3 scripts/views/measure_sdc.py $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_CHECK_DIR)/ramp_$(corner).sdc \
-	  --ramps $(VIEWS_CHECK_DIR)/driver_$(corner).txt && \
+	  --ramps $(VIEWS_CHECK_DIR)/driver_$(corner).txt \
+	  --siblings $(VIEWS_DIR)/$(DESIGN_NAME)_$(call lower,$(corner)).lib $(VIEWS_CHECK_DIR)/siblings_$(corner).tcl && \
 	PORT_LIBS="$(call corner_libs,$(corner))" PORT_ODB=$(VIEWS_ODB) \
 	  PORT_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(call lower,$(corner)).spef PORT_SDC=$(VIEWS_CHECK_DIR)/ramp_$(corner).sdc \
 	  PORT_REPORT=$(VIEWS_CHECK_DIR)/ports_$(corner).txt \
-	  $(LAYOUT_SCRIPT) scripts/views/port_timing.tcl > $(VIEWS_CHECK_DIR)/ports_$(corner).log 2>&1 || \
+	  $(LAYOUT_SCRIPT) scripts/views/port_timing.tcl > $(VIEWS_CHECK_DIR)/ports_$(corner).log 2>&1 && \
+	PORT_LIBS="$(call corner_libs,$(corner))" PORT_ODB=$(VIEWS_ODB) \
+	  PORT_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(call lower,$(corner)).spef PORT_SDC=$(VIEWS_CHECK_DIR)/ramp_$(corner).sdc \
+	  PORT_SIBLINGS=$(VIEWS_CHECK_DIR)/siblings_$(corner).tcl PORT_REPORT=$(VIEWS_CHECK_DIR)/siblings_$(corner).txt \
+	  $(LAYOUT_SCRIPT) scripts/views/port_timing.tcl > $(VIEWS_CHECK_DIR)/siblings_$(corner).log 2>&1 || \
 	  { tail $(VIEWS_CHECK_DIR)/*_$(corner).log; exit 1; };)
 	$(MAKE) --no-print-directory views-sdc-sessions VIEWS_SDC_DIR=$(VIEWS_CHECK_DIR) VIEWS_SDC_UNDER=$(VIEWS_DIR)
 	python3 scripts/views/check_views.py $(VIEWS_CHECK_ARGUMENTS) --table $(VIEWS_CHECK_DIR)/arcs.tsv \
 	  $(foreach corner,$(VIEWS_CHECK_CORNERS),--ports $(corner)=$(VIEWS_CHECK_DIR)/ports_$(corner).txt \
-	    --driver-ports $(corner)=$(VIEWS_CHECK_DIR)/driver_$(corner).txt) \
+	    --driver-ports $(corner)=$(VIEWS_CHECK_DIR)/driver_$(corner).txt \
+	    --sibling-ports $(corner)=$(VIEWS_CHECK_DIR)/siblings_$(corner).txt) \
 	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),--sdc-log $(VIEWS_CHECK_DIR)/$(mode)_$(corner).log)) \
 	  | tee $(VIEWS_CHECK_DIR)/views_check.txt; test $${PIPESTATUS[0]} -eq 0
 

@@ -151,12 +151,22 @@ def output_loads(sdc_path):
     return loads
 
 
-def check_timing(checks, corner, liberty_path, report_path, sdc_path, clock_ports, driver_path=None, table=None):
+def check_timing(checks, corner, liberty_path, report_path, sdc_path, clock_ports, driver_path=None, table=None,
+                 siblings_path=None):
     name = f"timing_{corner}"
     if time_unit(liberty_path) != "1ps":
         raise ValueError(f"{liberty_path} is not in ps")
     model, capacitance = arcs(liberty_path)
     measured = read_ports(report_path, clock_ports)
+    # Setup as the model takes it, with the other inputs at their slew limits
+    beside_ramps = {}
+    if siblings_path:
+        raised = read_ports(siblings_path, clock_ports)
+        for key in [key for key in measured if key[2] == "setup"]:
+            if key not in raised:
+                raise ValueError(f"{siblings_path} has no setup of {key[0]} {key[3]} from {key[1]}")
+            beside_ramps[key] = measured[key]
+            measured[key] = raised[key]
     loads = output_loads(sdc_path)
     sources = f"{liberty_path} against {report_path}"
 
@@ -205,10 +215,16 @@ def check_timing(checks, corner, liberty_path, report_path, sdc_path, clock_port
         detail = f"no arc to compare ({sources})"
     checks.report(name, worst is not None and not misses, detail)
 
+    if beside_ramps:
+        shift, key = max((measured[key][0] - value[0], key) for key, value in beside_ramps.items())
+        print(f"INFO {name}_siblings: with the other inputs at their ramps instead of their slew limits, setup "
+              f"falls by up to {shift:.3f} ps ({key[3]} {key[0]} from {key[1]}; {siblings_path} against {report_path})")
+
     # The sign-off driver against a ramp of the same slew, for the record: the model assumes the ramp
     if driver_path:
         driven = read_ports(driver_path, clock_ports)
-        shifts = sorted(((driven[key][0] - measured[key][0], key) for key in set(driven) & set(measured)),
+        ramped = {**measured, **beside_ramps}
+        shifts = sorted(((driven[key][0] - ramped[key][0], key) for key in set(driven) & set(ramped)),
                         key=lambda item: abs(item[0]))
         if shifts:
             shift, key = shifts[-1]
@@ -519,6 +535,8 @@ def main():
     parser.add_argument("--ports", action="append", default=[], metavar="CORNER=FILE")
     parser.add_argument("--driver-ports", action="append", default=[], metavar="CORNER=FILE",
                         help="flat timing behind the SDC's driving cells, reported for the record")
+    parser.add_argument("--sibling-ports", action="append", default=[], metavar="CORNER=FILE",
+                        help="flat setup with the other inputs at their slew limits, which the model assumes")
     parser.add_argument("--table", help="every compared arc, tab-separated")
     parser.add_argument("--model-sdc", help="the handed-off SDC that the models were written from")
     parser.add_argument("--clock-port", action="append", default=[], metavar="CLOCK=PORT")
@@ -545,6 +563,7 @@ def main():
         reports = dict(item.split("=", 1) for item in arguments.ports)
         clock_ports = dict(item.split("=", 1) for item in arguments.clock_port)
         drivers = dict(item.split("=", 1) for item in arguments.driver_ports)
+        siblings = dict(item.split("=", 1) for item in arguments.sibling_ports)
         table = open(arguments.table, "w") if arguments.table else None
         if table:
             table.write("corner\tkind\tedge\tport\tclock\tmodel_ps\tflat_ps\tdifference_ps\ttolerance_ps"
@@ -557,7 +576,7 @@ def main():
                 checks.report(f"timing_{corner}", False, "a model or a flat report is missing")
                 continue
             checks.run(f"timing_{corner}", check_timing, corner, libraries[corner], reports[corner],
-                       arguments.model_sdc, clock_ports, drivers.get(corner), table)
+                       arguments.model_sdc, clock_ports, drivers.get(corner), table, siblings.get(corner))
         if table:
             table.close()
     if "lef" in parts:

@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_views import parse_path  # noqa: E402
+from liberty import parse  # noqa: E402
 
 
 def statements(text):
@@ -31,13 +32,36 @@ def port_slews(report):
     return slews
 
 
+def slew_limits(liberty_path):
+    """{port: max_transition} of the data inputs of a timing model."""
+    cell, = parse(open(liberty_path).read()).children("cell")
+    pins = list(cell.children("pin"))
+    for bus in cell.children("bus"):
+        pins.extend(bus.children("pin"))
+    return {pin.names[0]: float(pin.attributes["max_transition"]) for pin in pins
+            if pin.attributes.get("direction") == "input" and pin.attributes.get("clock") != "true"}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sdc", help="the handed-off SDC of the mode that the timing models stand for")
     parser.add_argument("out")
     parser.add_argument("--ramps", metavar="REPORT",
                         help="replace each port's driving cell by ramps of the slews that it gave in this report")
+    parser.add_argument("--siblings", nargs=2, metavar=("MODEL", "OUT"),
+                        help="write the late ramps of the model's data inputs at their slew limits")
     arguments = parser.parse_args()
+
+    # The slews of the other inputs whose paths merge with a port's change its setup, which one Liberty
+    # arc cannot show, so the model takes them at their slew limits. Only the late ramps are raised.
+    if arguments.siblings:
+        model, out = arguments.siblings
+        limits = slew_limits(model)
+        if not limits:
+            sys.exit(f"{model} has no data input with a max_transition")
+        open(out, "w").write("".join(f"set_input_transition -rise -max {limit:.4f} [get_ports {{{port}}}]\n"
+                                     f"set_input_transition -fall -max {limit:.4f} [get_ports {{{port}}}]\n"
+                                     for port, limit in sorted(limits.items())))
 
     slews = port_slews(arguments.ramps) if arguments.ramps else {}
     kept = []

@@ -24,6 +24,21 @@ proc report_port {out port edge side direction} {
   puts $out $text
 }
 
+# Setup of each input with the other inputs at their slew limits, as the timing model takes them
+set siblings [expr {[info exists ::env(PORT_SIBLINGS)] ? $::env(PORT_SIBLINGS) : ""}]
+set stream [open $::env(PORT_SDC)]
+set ramps [split [read $stream] "\n"]
+close $stream
+proc raise_siblings {siblings ramps name} {
+  source $siblings
+  set port "\[get_ports \{$name\}\]"
+  foreach line $ramps {
+    if {[string match "set_input_transition * -max *" $line] && [string first $port $line] >= 0} {
+      eval $line
+    }
+  }
+}
+
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -34,6 +49,15 @@ foreach port [get_ports *] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
   if {$name in $clock_ports || $direction ni {input output}} {
+    continue
+  }
+  if {$siblings ne ""} {
+    if {$direction eq "input"} {
+      raise_siblings $siblings $ramps $name
+      foreach edge {rise fall} {
+        report_port $out $name $edge max $direction
+      }
+    }
     continue
   }
   foreach edge {rise fall} {
