@@ -6,8 +6,8 @@ the interface description alone, with the bit-exact reference model in
 ``model/ncm_model_pkg.sv``. It compares every report, all 64 bits, with the
 model, checks that no report is missing, repeated or out of order, and checks
 the handshake and reset rules at the ports. Its twelve runs are named in
-``design.json``, which allows no more than twelve; together they simulate in
-about 30 s at N = 40 (table below).
+``design.json``, which allows no more than twelve; together they take about
+31 s at N = 40 (table below).
 
 ==================  ==============================================================================
 Run                 What it checks
@@ -33,37 +33,68 @@ Run                 What it checks
                     single-cell runs
 ==================  ==============================================================================
 
-Each run was timed alone, one after another, with the sign-off command's
-Verilator build, twice on a machine with a load average of about 30 (15
-cores). Simulated time does not depend on the load.
+The sign-off command runs the twelve at once and adds their times, and
+asks for 40 s at most. Before the changes below they took 41 s in CI and
+43 s in a whole sign-off run. Both columns of times come from the command's
+bench check alone (``--only bench -j 12``) on an otherwise idle machine (15
+cores), on commit 3f03af1 and on the bench of this section. A second run of
+the old bench gave 38.7 s. Simulated time does not depend on the load.
 
-==================  ==============  ============  ============
-Run                 Simulated (us)  First (s)     Second (s)
-==================  ==============  ============  ============
-``workload``        51              2.58          2.16
-``idle``            22              1.04          0.65
-``partial``         55              2.15          2.11
-``peak_offsets``    108             8.33          11.69
-``alternate``       30              1.33          2.20
-``backpressure``    29              1.16          1.80
-``core_reset``      59              1.63          1.67
-``power_up``        43              2.06          1.52
-``ring_config``     67              3.68          3.76
-``edges``           36              1.66          2.35
-``abort``           48              1.64          2.48
-``commands``        32              1.21          1.49
-all twelve          580             28.5          33.9
-==================  ==============  ============  ============
+==================  ====================  ====================  ==========  ==========
+Run                 Simulated, old (us)   Simulated, new (us)   Old (s)     New (s)
+==================  ====================  ====================  ==========  ==========
+``workload``        51                    42                    3.31        2.55
+``idle``            22                    22                    1.25        0.66
+``partial``         55                    45                    3.87        2.35
+``peak_offsets``    108                   108                   10.44       8.88
+``alternate``       30                    27                    2.09        1.48
+``backpressure``    29                    29                    1.93        1.65
+``core_reset``      59                    48                    2.87        1.88
+``power_up``        43                    35                    2.31        1.60
+``ring_config``     67                    59                    4.59        3.40
+``edges``           36                    36                    2.64        2.43
+``abort``           48                    41                    3.07        2.32
+``commands``        32                    25                    1.85        1.39
+all twelve          580                   517                   40.2        30.6
+==================  ====================  ====================  ==========  ==========
+
+No case, check or run was dropped. Four things were shortened:
+
+* Write frames come six ``ring_clk`` cycles apart at 10 ns, the closest
+  spacing that the interface always takes, instead of eight, and ten cycles
+  apart at 2.3 ns instead of 14. The bench's model of the crossing now
+  follows the interface at 10 ns (dropped at five cycles or fewer) and fails
+  any write at six or seven cycles at 2.3 ns, where the outcome follows the
+  phase (see Known weaknesses).
+* ``idle`` and ``peak_offsets`` clock the ring at 10 ns. Their 167 writes
+  still finish within the 16,384-cycle capture, and a slower ring clock costs
+  the simulator fewer events in the 90 us of passes of ``peak_offsets``. The
+  idle power window now sees the ring at its own frequency.
+* ``core_reset`` loads only slot 0, the one slot that it uses, and the
+  capture that ``abort`` restarts gets 4,000 samples instead of 12,000. The
+  RUN still arrives while those samples stream, which the run now asserts.
+* Each monitor samples in the time step of its clock's rising edge, ahead of
+  the edge in the same process, instead of in a step of its own 5 ps
+  earlier. Nothing else happens in that interval, so the samples are the
+  same, and zero-delay flops of gate-level runs have still not switched. It
+  saves the simulator a scheduler pass on every edge of both clocks.
+
+The power windows moved with the bring-up: ``workload`` from 34,575 to
+26,016 ns (still 16,023 ns long, ``pass_cycles`` 590), ``partial`` from
+34,878 to 24,961 ns and ``idle`` from 15,663 to 15,868 ns.
+``peak_offsets`` alone is 29% of the total, and all of its 160 passes are
+needed for its 40 lane offsets in four groups.
 
 The ``ring_reset`` test (``ring_rst_n`` alone in mid-frame and mid-run) is no
 longer a run of its own: ``power_up`` runs all of it after its own power-up,
 because a thirteenth run is not allowed. It can still be run alone with
 ``+test=ring_reset``.
 
-The runs ``workload``, ``core_reset``, ``power_up`` and ``ring_config`` clock
-the ring at its 10 ns, so the crossing and the resets see the clock ratio of
-the specification. The others only load the configuration over the ring and
-clock it at 2.3 ns, which is never a multiple of ``clk``. ``+seed=N`` sets the
+The runs ``workload``, ``core_reset``, ``power_up``, ``ring_config``,
+``idle`` and ``peak_offsets`` clock the ring at its 10 ns, so the crossing
+and the resets see the clock ratio of the specification. The others only
+load the configuration over the ring and clock it at 2.3 ns, which is never a
+multiple of ``clk``. ``+seed=N`` sets the
 ring clock's phase against ``clk`` (between 0.05 and 9.95 ns) and the offsets
 of the order-free cases. Without it the phase is 1.3 ns. Both reset inputs
 fall at 0.2 ns, before the first edge of either clock, so that e_a is edge 1
@@ -456,9 +487,12 @@ Known weaknesses
   that two configuration writes within 40 ns could both reach.
 * A report that fits both order-free outcomes commits the first outcome to the
   model's context, so the runs seed those beams again before they use them.
-* The runs at 2.3 ns start write frames 14 ring cycles (32.2 ns) apart, which
-  the interface does not promise at that clock. The crossing's handshake
-  takes about 20 ns there.
+* The runs at 2.3 ns start write frames ten ring cycles (23 ns) apart, which
+  the interface does not promise at that clock. By the crossing's
+  synchronizers the handshake is free from the eighth cycle on (the
+  acknowledge rises up to three ``clk`` edges after the request, and each side
+  takes two of its own edges to see the other), and the bench was not run at
+  eight or nine.
 * Of the survivors of the mutant check only ``replica_q_4`` is proved, so
   ``make mutant-proofs`` and ``make mutant-unit-proofs`` fail and are not
   part of ``make test``. The others rest on the argument given under

@@ -474,7 +474,7 @@ module tb_biwa_ncm;
     end
   endtask
 
-  // Called 5 ps before each rising edge of clk
+  // Called at each rising edge of clk, before the edge
   task automatic core_monitor();
     core_edge++;
     if (core_in_reset(core_edge)) begin
@@ -521,8 +521,17 @@ module tb_biwa_ncm;
     return rst_n !== 1'b1 || (core_edge + 1 >= core_entry_edge && core_edge <= core_exit_edge + 3);
   endfunction
 
+  // At the ring's own 10 ns the crossing is busy for five ring_clk cycles after the edge that takes a write frame's
+  // last byte, so a write six or more cycles after the previous one is taken and one at five or fewer is dropped
+  // (interface, Ring frames). At 2.3 ns the acknowledge rises up to three clk edges after the request and each
+  // side synchronizes the other in two of its own edges, so the crossing is free from the eighth ring_clk cycle on
+  // and busy to the fifth; at six and seven the outcome follows the phase, and the bench sends no write there.
   task automatic ring_write_done(bit [6:0] address, bit [7:0] data);
-    if (ring_edge < last_write_edge + 8) begin
+    longint spacing = ring_edge - last_write_edge;
+    if (ring_period != 10.0 && spacing > 5 && spacing < 8)
+      fail($sformatf("write frame %0d ring_clk cycles after the last at %0.1f ns, which the bench cannot judge",
+                     spacing, ring_period));
+    if (spacing < (ring_period == 10.0 ? 6 : 8)) begin
       overrun_expected = 1;
       writes_dropped++;
       return;
@@ -592,7 +601,7 @@ module tb_biwa_ncm;
     ring_position = (ring_position + 1) % 4;
   endtask
 
-  // Called 5 ps before each rising edge of ring_clk
+  // Called at each rising edge of ring_clk, before the edge
   task automatic ring_monitor();
     ring_edge++;
     if (ring_in_reset_output(ring_edge)) begin
@@ -1142,7 +1151,7 @@ module tb_biwa_ncm;
   task automatic test_core_reset();
     bit [31:0] seeds [$];
     bit [31:0] words [$];
-    int slots [$] = '{0, 1};
+    int slots [$] = '{0};
     bit ring_done;
     longint frame_before;
     int reports_before;
@@ -1670,10 +1679,11 @@ module tb_biwa_ncm;
       @(negedge clk);
     wait_cycles(300);
 
-    // The new capture starts at once and the run ends with aborted reports
+    // The new capture starts at once and the run ends with aborted reports. Its 4,000 samples outlast the
+    // aborted run and the next RUN, and the capture then stalls until it is restarted below.
     make_noise(12, 13);
     fork
-      send_samples(0, 12000, 1, 0, 0);
+      send_samples(0, 4000, 1, 0, 0);
       begin
         wait_run_end(20000);
         expect_reports(6, "abort, aborted run");
@@ -1688,6 +1698,8 @@ module tb_biwa_ncm;
         words.push_back(cell_word(1, 4'b0011, 1, LANES, 4, 0));
         words.push_back(run_word());
         send_words(words);
+        if (capture_index >= 4000 - 1)
+          fail("RUN taken after the new capture's samples had ended");
       end
     join
     if (!run_active || !run_waiting)
@@ -1983,16 +1995,21 @@ module tb_biwa_ncm;
     if (!$value$plusargs("seed=%d", seed))
       seed = 0;
 
-    // Ring at its own 10 ns where crossings, resets and writes during runs are checked, and at 2.3 ns, never a
-    // multiple of clk, where the ring only loads the configuration. The seed sets the ring's phase against clk.
+    // Ring at its own 10 ns where crossings, resets and writes during runs are checked, and in the idle power
+    // window and the long peak_offsets run, whose few writes finish within the capture. The other runs load
+    // more over the ring, which they clock at 2.3 ns, never a multiple of clk. The seed sets the ring's phase
+    // against clk.
+    // Write frames follow each other six cycles apart at 10 ns, the closest spacing that is always taken (four
+    // bytes and two idle cycles), and ten apart at 2.3 ns, two more than the eight that the crossing needs there
+    // (see ring_write_done).
     case (test_name)
-      "workload", "ring_config", "ring_reset", "core_reset", "power_up": begin
+      "workload", "ring_config", "ring_reset", "core_reset", "power_up", "idle", "peak_offsets": begin
         ring_period = 10.0;
-        ring_frame_cycles = 8;
+        ring_frame_cycles = 6;
       end
       default: begin
         ring_period = 2.3;
-        ring_frame_cycles = 14;
+        ring_frame_cycles = 10;
       end
     endcase
     if (seed == 0)
@@ -2000,8 +2017,9 @@ module tb_biwa_ncm;
     else
       ring_phase = 0.05 + real'(mix(32'(seed) ^ 32'hA5A5_0F0F) % 9900) / 1000.0;
 
-    // Half periods in whole picoseconds, so 0.941 ns stays 0.941 ns. The monitors sample 5 ps before each
-    // rising edge, which keeps them clear of zero-delay flops in gate-level runs.
+    // Half periods in whole picoseconds, so 0.941 ns stays 0.941 ns. Each monitor samples in the time step of
+    // its clock's rising edge, ahead of the edge in the same process, so zero-delay flops in gate-level runs
+    // have not yet switched; a separate step 5 ps earlier cost a scheduler pass per edge.
     clock_low = real'(int'(clock_period * 1000.0) / 2) / 1000.0;
     clock_high = real'(int'(clock_period * 1000.0) - int'(clock_period * 1000.0) / 2) / 1000.0;
     ring_low = real'(int'(ring_period * 1000.0) / 2) / 1000.0;
@@ -2015,9 +2033,8 @@ module tb_biwa_ncm;
         ring_rst_n = core_first && ring_junk;
       end
       forever begin
-        #(clock_low - 0.005);
+        #(clock_low);
         core_monitor();
-        #0.005;
         clk = 1'b1;
         #(clock_high);
         clk = 1'b0;
@@ -2025,9 +2042,8 @@ module tb_biwa_ncm;
       begin
         #(ring_phase);
         forever begin
-          #(ring_low - 0.005);
+          #(ring_low);
           ring_monitor();
-          #0.005;
           ring_clk = 1'b1;
           #(ring_high);
           ring_clk = 1'b0;
