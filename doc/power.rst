@@ -10,7 +10,8 @@ Synthesis infers gates for the remaining enabled registers. This report gives
 the standard-cell power of the three workloads of the specification on the
 final netlist of the release layout, with the SRAMs apart.
 
-All figures come from run r20 (commit 763c478): the final DEF and
+All figures come from run r23 (commit ba0a15c), whose final DEF is
+byte-for-byte that of the release layout (run r20): the final DEF and
 netlist of that layout, the sign-off run's extracted parasitics at TT, and the
 activity of the testbench's runs simulated on the netlist without delays
 (``make power-ratios``, ``scripts/power/run_power.py`` and
@@ -24,14 +25,16 @@ Workloads
 ==============  ================  ============================================================
 Workload        Window (ns)       Bench run and what is active
 ==============  ================  ============================================================
-full load       34,575 to 50,598  ``workload``: reacquisition with every lane of every group busy
-idle            15,663 to 20,368  ``idle``: clocks running, no pass in flight
-partial load    34,878 to 51,253  ``partial``: 32 seeded beams tracked with 16-by-2 windows,
+full load       26,016 to 42,038  ``workload``: reacquisition with every lane of every group busy
+idle            15,868 to 20,573  ``idle``: clocks running, no pass in flight
+partial load    24,961 to 41,335  ``partial``: 32 seeded beams tracked with 16-by-2 windows,
                                   lanes 0 to 15 of groups 0 and 1
 ==============  ================  ============================================================
 
 Every pin of the netlist was annotated from the simulation in each window
-(100.0%).
+(100.0%). The windows lie earlier than in run r20, because the bench's
+bring-up is shorter ("Biwa-NCM verification", its run table), and they hold the
+same passes. No figure of a workload moved by more than 0.002 mW.
 
 Ratios against the limits
 -------------------------
@@ -57,7 +60,7 @@ clock pins), registers its sequential group, combinational the rest.
 =============  ==========  =========  =============  =======  ======
 TT             clock tree  registers  combinational  leakage  total
 =============  ==========  =========  =============  =======  ======
-full load      9.332       14.315     14.001         0.213    37.861
+full load      9.333       14.316     14.002         0.213    37.863
 idle           2.814       0.217      0.000          0.312    3.342
 partial load   4.899       4.418      4.478          0.286    14.081
 =============  ==========  =========  =============  =======  ======
@@ -65,9 +68,9 @@ partial load   4.899       4.418      4.478          0.286    14.081
 =============  ==========  =========  =============  =======  ======
 SS             clock tree  registers  combinational  leakage  total
 =============  ==========  =========  =============  =======  ======
-full load      7.410       11.702     11.863         1.711    32.687
-idle           2.278       0.179      0.000          2.443    4.899
-partial load   3.922       3.612      3.820          2.238    13.593
+full load      7.411       11.703     11.864         1.711    32.688
+idle           2.278       0.179      0.000          2.443    4.900
+partial load   3.923       3.612      3.820          2.238    13.594
 =============  ==========  =========  =============  =======  ======
 
 Standard-cell power by unit
@@ -84,8 +87,8 @@ clock tree              6.928      2.457   3.784         5.481      1.975   3.01
 capture and snapshot    0.306      0.038   0.299         0.296      0.079   0.290
 scheduler               0.189      0.120   0.191         0.236      0.182   0.237
 replica                 0.117      0.032   0.117         0.123      0.053   0.123
-derotators              6.201      0.023   3.285         5.228      0.175   2.864
-lanes                   22.032     0.192   5.353         19.022     1.401   5.592
+derotators              6.201      0.023   3.285         5.229      0.175   2.864
+lanes                   22.033     0.192   5.354         19.023     1.402   5.592
 group heads             0.954      0.143   0.443         0.855      0.203   0.447
 energy                  0.934      0.146   0.401         1.134      0.515   0.705
 tracking                0.089      0.085   0.098         0.146      0.153   0.154

@@ -280,8 +280,8 @@ Survivors of the current draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the RTL with segment clock gates the mutant check catches 25 of 30, one
-short of its bar, and 17 of 20 in control logic (r20). The check's own proof
-gives each mutant 20 s of CPU time for an induction proof and 24 s for a
+short of its bar, and 17 of 20 in control logic (r20, and again in r22 and
+r23). The check's own proof gives each mutant 20 s of CPU time for an induction proof and 24 s for a
 property-directed one. Those limits stay the same at patience 10 (run r22),
 although the command's help says that patience multiplies every time-out,
 and the proofs of all five survivors stopped at them undecided. The pending

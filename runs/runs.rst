@@ -32,6 +32,7 @@ r19    segment and derotator gates         40     routed       +50.5      0     
 r20    release layout, make signoff: OPEN  40     sign-off     +80.9      0            +11.0 FF  0         0 judged     14,935
 r21    clock tree census, no new layout    40     analysis     .          .            .         .         .            .
 r22    mutant check alone, patience 10     40     sign-off     .          .            .         .         .            .
+r23    release 1.1, record and release     40     sign-off     +80.9      0            +11.0 FF  0         0 judged     14,935
 =====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
 
 .. [1] A trial global route outside the flow, with three extra iterations.
@@ -39,7 +40,7 @@ r22    mutant check alone, patience 10     40     sign-off     .          .     
    cleared them. r08's area is after repair and hold buffering.
 
 The r08, r10 and r13 rows are after extraction, at SS for setup and FF for
-hold, in the flow's own report. The r12, r14, r15, r16 and r20 rows are sign-off's slack check at SS
+hold, in the flow's own report. The r12, r14, r15, r16, r20 and r23 rows are sign-off's slack check at SS
 and FF; its DRC column counts the markers that sign-off judges. r21 builds
 no layout and counts the clock trees of r15, the r19 layouts and r20. r22
 runs only the mutant check, at patience 10.
@@ -52,4 +53,4 @@ Records: ``r01_first_synthesis.rst``, ``r03_placement_n32.rst`` (with r02),
 ``r12_signoff_pass_r10.rst``, ``r13_tree_scan_order.rst``, ``r14_signoff_clean_checkout.rst``,
 ``r15_tree_buffer_sizes.rst``, ``r16_release_bars_r15.rst``, ``r17_lane_loop_margin.rst``,
 ``r18_group_bands.rst``, ``r19_segment_gates.rst``, ``r20_release_layout.rst``,
-``r21_clock_tree_census.rst``, ``r22_mutant_proof_limit.rst``.
+``r21_clock_tree_census.rst``, ``r22_mutant_proof_limit.rst``, ``r23_release_1_1.rst``.

@@ -1,10 +1,10 @@
 name,figure,value
-biwa_ncm,bench_full_from_ns,34575
-biwa_ncm,bench_full_to_ns,50598
-biwa_ncm,bench_idle_from_ns,15663
-biwa_ncm,bench_idle_to_ns,20368
-biwa_ncm,bench_partial_from_ns,34878
-biwa_ncm,bench_partial_to_ns,51253
+biwa_ncm,bench_full_from_ns,26016
+biwa_ncm,bench_full_to_ns,42038
+biwa_ncm,bench_idle_from_ns,15868
+biwa_ncm,bench_idle_to_ns,20573
+biwa_ncm,bench_partial_from_ns,24961
+biwa_ncm,bench_partial_to_ns,41335
 biwa_ncm,bench_pass_cycles,590
 biwa_ncm,cell_area_um2,14934.6
 biwa_ncm,core_area_um2,51448.4
@@ -14,7 +14,7 @@ biwa_ncm,exceptions,20
 biwa_ncm,hold_slack_ns,0.010956
 biwa_ncm,max_delays_ns,10.941
 biwa_ncm,period_ns,0.941
-biwa_ncm,power_mw,75.1652
+biwa_ncm,power_mw,75.1658
 biwa_ncm,setup_slack_ns,0.080889
 biwa_ncm,synth_cells,78669
 biwa_ncm,timed_endpoints,81412
