@@ -37,7 +37,7 @@ The sign-off command runs the twelve at once and adds their times, and
 asks for 40 s at most. Before the changes below they took 41 s in CI and
 43 s in a whole sign-off run. Both columns of times come from the command's
 bench check alone (``--only bench -j 12``) on an otherwise idle machine (15
-cores), on commit 3f03af1 and on the bench of this section. A second run of
+cores), on the bench of commit abb3c19 and on the bench of this section. A second run of
 the old bench gave 38.7 s. Simulated time does not depend on the load.
 
 ==================  ====================  ====================  ==========  ==========

@@ -65,23 +65,22 @@ held them to its layout, now with the TT model compared as well::
     views: 23 passed, 0 failed
     views-selftest: 5 passed, 0 failed
 
-=================================  ==================  ==================
-Figure                             r20 (1.0)           r23 (1.1)
-=================================  ==================  ==================
-sign-off setup slack, SS           +80.9 ps            +80.9 ps
-sign-off hold slack, FF / SS       +11.0 / +35.9 ps    +11.0 / +35.9 ps
-synthesized / routed cells         78,669 / 87,340     78,669 / 87,340
-die area                           53,454.7 um2        53,454.7 um2
-static IR drop, VDD                0.81%               0.81%
-full-load power, whole macro, TT   75.17 mW            75.17 mW
-idle / full load, TT (SS)          8.8% (15.0%)        8.8% (15.0%)
-partial / full load, TT (SS)       37.1% (41.5%)       37.1% (41.5%)
-bench, the twelve runs in the      38.4 s              31.8 s (record run),
-whole sign-off run                                     32.9 s (release run)
-mutants, all / control             25 of 30 / 17 of 20 25 of 30 / 17 of 20
-coverage, lines / branches         98.9 / 99.0%        98.9 / 99.0%
-views check                        19 of 19 (SS, FF)   23 of 23 (SS, TT, FF)
-=================================  ==================  ==================
+=================================  =====================  ========================
+Figure                             r20 (1.0)              r23 (1.1)
+=================================  =====================  ========================
+sign-off setup slack, SS           +80.9 ps               +80.9 ps
+sign-off hold slack, FF / SS       +11.0 / +35.9 ps       +11.0 / +35.9 ps
+synthesized / routed cells         78,669 / 87,340        78,669 / 87,340
+die area                           53,454.7 um2           53,454.7 um2
+static IR drop, VDD                0.81%                  0.81%
+full-load power, whole macro, TT   75.17 mW               75.17 mW
+idle / full load, TT (SS)          8.8% (15.0%)           8.8% (15.0%)
+partial / full load, TT (SS)       37.1% (41.5%)          37.1% (41.5%)
+bench in the whole run (s)         38.4                   31.8 record, 32.9 release
+mutants, all / control             25 of 30 / 17 of 20    25 of 30 / 17 of 20
+coverage, lines / branches         98.9 / 99.0%           98.9 / 99.0%
+views check                        19 of 19 (SS, FF)      23 of 23 (SS, TT, FF)
+=================================  =====================  ========================
 
 The layout picture of r20 (``runs/pictures/r20_routed_release.png``) shows
 this layout too.
