@@ -810,6 +810,9 @@ Open and not checked:
   shift mode (none is written) are not compared, and ``scan_en`` and
   ``scan_mode``, which the functional mode holds, have no arcs. The reset
   inputs are compared as recovery arcs, not against their one-period bound.
+* At TT the clock-to-output arcs differ from flat timing by about -0.15 to
+  +0.22 ps even where the clock's slew lies on a table point. That is inside
+  their tolerance, and its cause, probably the load axis, was not looked for.
 * The worst hold slack at SS is 0.5 ps lower in a fresh OpenSTA session than
   in the sign-off run, on the same path inside the block, where the data
   arrives 0.6 ps earlier. The cause was not looked for.
