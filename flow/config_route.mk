@@ -49,6 +49,26 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 13
 
+# Leakage recovery on the routed database (flow/leakage.tcl, doc/power.rst, Threshold voltage)
+# The stages up to the ECO build with LVT and SLVT alone; the leakage stage swaps cells on paths with
+# slack to RVT, so it and the final stage read all three flavours (flow/stages_route.mk sets READ_RVT).
+export LEAKAGE_VTS = LVT SLVT RVT
+ifeq ($(READ_RVT),1)
+export ASAP7_USE_VT = $(LEAKAGE_VTS)
+endif
+# A swap is kept when the cell keeps this much setup slack in ps at the slow corner: 19 ps is the
+# release's aim at sign-off (2% of the period), and 11 ps more covers the flow's extraction against
+# sign-off's and a rebuild's spread. Hold keeps the ECO's margin, or what a cell had if that was less.
+export LEAKAGE_SETUP_MARGIN = 30
+export LEAKAGE_HOLD_MARGIN = 13
+# Cells with at least this setup slack go to RVT at once: a path with this slack keeps the setup margin
+# even if every one of its cells slows by 1.8 times, the 90th percentile of the SLVT-to-RVT delay ratio
+# in the slow-corner tables ((30 + 0.8 x 941) / 1.8 = 435 ps).
+export LEAKAGE_BULK_SLACK = 435
+# Masters that stay in their flavour: the fast-corner RVT views of these XOR and XNOR cells lack an
+# arc that the slow view has, so the timer would pass that arc by at the fast corner.
+export LEAKAGE_KEEP_MASTERS = XOR2x1_* XOR2x2_* XNOR2x1_* XNOR2x2_*
+
 # Final timing at both corners from the extracted wires
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 

@@ -73,7 +73,7 @@ dict for {corner pair} $before {
 # With every corner above the margins the database is passed on unchanged.
 if {!$failing} {
   eco_note "Nothing under the margins: no cell changed, no net rerouted."
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   eco_note "result unchanged"
   close $eco_report
   exit
@@ -179,6 +179,6 @@ eco_note "Router markers after the ECO: $markers"
 
 eco_extract 5_4_eco_after
 eco_note_slacks "after the ECO" [eco_slacks]
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 eco_note "result changed"
 close $eco_report

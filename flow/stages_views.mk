@@ -7,7 +7,7 @@ VIEWS_ODB = $(LAYOUT_RESULTS)/6_final.odb
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 lower = $(shell echo $(1) | tr A-Z a-z)
-corner_libs = $(foreach vt,LVT SLVT,$(foreach part,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+corner_libs = $(foreach vt,LVT SLVT RVT,$(foreach part,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(part))) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 VIEWS_INPUTS = $(VIEWS_ODB) $(FINAL_GDS) $(VIEWS_SIGNOFF)/layout/final.v \

@@ -290,6 +290,7 @@ def main():
                                                           "platforms/asap7/lef"))
     parser.add_argument("--lef", action="append", default=[
         "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef",
         "fakeram7_256x256.lef", "fakeram7_64x256.lef", "fakeram_256x64.lef"])
     options = parser.parse_args()
     if len(options.defs) != len(options.label):
