@@ -145,14 +145,22 @@ signoff: final
 	done; \
 	test $$status -eq 0 -a $$failed -eq 0
 
-# The power check's judgement must fail both ratios on figures that miss them
+# The power check's judgement must fail both ratios on figures that miss them at both corners, and fail
+# partial load alone on release 1.1's figures, which meet both limits at TT and miss partial load at SS.
 power-ratios-selftest:
 	@mkdir -p $(FLOW_BUILD)
 	@python3 scripts/power/run_power.py --judge tests/cases/power_bad_summary.json > $(FLOW_BUILD)/power_selftest.log 2>&1; \
 	status=$$?; cat $(FLOW_BUILD)/power_selftest.log; \
-	grep -q "FAIL idle / full load is 20.0%" $(FLOW_BUILD)/power_selftest.log && \
-	grep -q "FAIL partial load / full load is 50.0%" $(FLOW_BUILD)/power_selftest.log && test $$status -eq 1 && \
-	echo "The power check failed both ratios, as it must"
+	grep -q "FAIL idle / full load is 20.0% at TT" $(FLOW_BUILD)/power_selftest.log && \
+	grep -q "FAIL partial load / full load is 50.0% at TT" $(FLOW_BUILD)/power_selftest.log && \
+	grep -q "FAIL idle / full load is 27.8% at SS" $(FLOW_BUILD)/power_selftest.log && \
+	grep -q "FAIL partial load / full load is 55.6% at SS" $(FLOW_BUILD)/power_selftest.log && test $$status -eq 1 && \
+	echo "The power check failed both ratios at both corners, as it must"
+	@python3 scripts/power/run_power.py --judge tests/cases/power_ss_only_summary.json > $(FLOW_BUILD)/power_selftest_ss.log 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/power_selftest_ss.log; \
+	grep -q "FAIL partial load / full load is 41.6% at SS, over 40%" $(FLOW_BUILD)/power_selftest_ss.log && \
+	test $$(grep -c FAIL $(FLOW_BUILD)/power_selftest_ss.log) -eq 1 && test $$status -eq 1 && \
+	echo "The power check failed partial load at SS alone, as it must"
 
 # Power ratios of the three workloads on the final netlist, with the sign-off run's typical extraction
 power-ratios:

@@ -399,7 +399,7 @@ def write_report(path, summary):
                  f"without a layout."
     lines += [f"{design} Activity comes from gate-level testbench runs over each workload's window, and power is "
               f"that of the standard cells (internal, switching and leakage) without the SRAM macros. The ratios "
-              f"are judged at the typical corner.", ""]
+              f"are judged at every corner.", ""]
 
     lines += ["Workloads", "---------", ""]
     header = ["workload", "window (ns)"] + [f"{c.upper()} (mW)" for c in corners] + \
@@ -419,7 +419,7 @@ def write_report(path, summary):
     for ratio in summary["ratios"]:
         rows.append([ratio["name"]] + [f"{100 * ratio[c]:.1f}%" for c in corners] +
                     [f"{100 * ratio['limit']:.0f}%", {True: "met", False: "missed", None: "not judged"}[ratio["met"]]])
-    lines += rst_table(["ratio"] + [c.upper() for c in corners] + ["limit", f"at {head.upper()}"], rows) + [""]
+    lines += rst_table(["ratio"] + [c.upper() for c in corners] + ["limit", "at every corner"], rows) + [""]
 
     lines += ["Clock gating", "------------", ""]
     rows = []
@@ -485,10 +485,13 @@ def rst_table(header, rows):
 # Main
 
 def judge_ratios(workloads, corners, names, judged):
-    """Idle and partial load against full load, judged at TT where the design has a layout."""
+    """Idle and partial load against full load, judged at every corner (TT and SS) where the design has a
+    layout: a ratio is met only when it is within its limit at each of them."""
     ratios = []
     failures = []
     by_name = {item["name"]: item for item in workloads}
+    if judged and not corners:
+        failures.append("no corner to judge the ratios at")
     for name, limit in RATIO_LIMITS.items():
         if name not in names:
             continue
@@ -498,10 +501,14 @@ def judge_ratios(workloads, corners, names, judged):
         ratio = {"name": f"{by_name[name]['label']} / full load", "limit": limit}
         for corner in corners:
             ratio[corner] = by_name[name]["power"][corner]["total"] / by_name["workload"]["power"][corner]["total"]
-        ratio["met"] = ratio["tt"] <= limit if judged else None
-        if ratio["met"] is False:
-            failures.append(f"{ratio['name']} is {100 * ratio['tt']:.1f}% at TT, over {100 * limit:.0f}%")
-        elif ratio["met"] is None:
+        if judged:
+            over = [corner for corner in corners if ratio[corner] > limit]
+            ratio["met"] = not over
+            for corner in over:
+                failures.append(f"{ratio['name']} is {100 * ratio[corner]:.1f}% at {corner.upper()}, "
+                                f"over {100 * limit:.0f}%")
+        else:
+            ratio["met"] = None
             failures.append(f"{ratio['name']} is not judged, because without a layout the clock network is missing")
         ratios.append(ratio)
     return ratios, failures
@@ -514,7 +521,8 @@ def judge_summary(path):
     ratios, failures = judge_ratios(summary["workloads"], summary["corners"], names or list(RATIO_LIMITS),
                                     bool(summary.get("def")))
     for ratio in ratios:
-        print(f"power: {ratio['name']} {100 * ratio['tt']:.1f}% at TT, limit {100 * ratio['limit']:.0f}%")
+        at = ", ".join(f"{100 * ratio[corner]:.1f}% at {corner.upper()}" for corner in summary["corners"])
+        print(f"power: {ratio['name']} {at}, limit {100 * ratio['limit']:.0f}%")
     for failure in failures:
         print(f"power: FAIL {failure}")
     return 1 if failures else 0
