@@ -15,14 +15,14 @@ power_tool = $(or $(shell command -v $(1)),$(error $(1) is not installed))
 POWER_SIMULATE = tools/power_sim.sh
 POWER_ANALYZE = $(call power_tool,laypnr) -exit -no_init -no_splash -threads $(NUM_CORES)
 
-# Libraries: LVT and SLVT cells at each corner, then the SRAMs, which have a typical view only
+# Libraries: LVT, SLVT and RVT cells at each corner, then the SRAMs, which have a typical view only
 POWER_MACROS = fakeram7_256x256 fakeram7_64x256 fakeram_256x64
 POWER_MACRO_LIBS = $(foreach macro,$(POWER_MACROS),$(POWER_PLATFORM)/lib/NLDM/$(macro).lib)
-power_libs = $(foreach vt,LVT SLVT,$(foreach part,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+power_libs = $(foreach vt,LVT SLVT RVT,$(foreach part,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib, \
   $(POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_$(part))) $(POWER_MACRO_LIBS)
 POWER_LEFS = $(POWER_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,L SL,$(POWER_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach vt,L SL R,$(POWER_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(POWER_MACROS),$(POWER_PLATFORM)/lef/$(macro).lef)
 
 # The scan chains drive scan_out in the placed netlist, while the testbench checks that it stays low
