@@ -301,6 +301,92 @@ its own ``ncm_sync``.
 A ring write during a core reset is acknowledged and lost without trace in
 ``STATUS``. A sticky bit would show it. No bit was added.
 
+Review of the unit clock gates
+------------------------------
+
+The four unit gates of release 1.2 ("Biwa-NCM specification", Unit gates)
+change the clock structure, so a reviewer who had no part in the change
+reviewed the RTL diff against the rules for hand-placed gates. Besides
+reading it, the review proved each gated unit equal at its ports to the
+unit without the gate (each gate taken as an enable of its registers, every
+input free in every cycle, from a start of zeros), and ran every bench test
+with an ungated copy of each unit beside the gated one, comparing every
+output in every cycle after reset. Both found no difference. Two faulty
+copies showed that the proof set-up finds a fault: the capture gate without
+its reset term differs in cycle 3, and the energy gate without ``valid_4``
+in cycle 8. The review read no netlist, so the clock tree, timing at the
+gates, scan shift and the mutant check were left to the layout runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - A register behind a unit gate whose load condition is true while the
+       enable is low would miss its edge. None was found: every load behind
+       the write, sample and engine gates implies ``write_valid``,
+       ``sample_valid`` or a state out of IDLE, and in the energy unit
+       ``sss_2`` implies ``valid_2``, ``start_5`` implies ``valid_5`` and a
+       store select bit is set only beside ``valid_2``. ``abort`` clears only
+       registers that stay on the core clock.
+     - none
+     - None needed.
+     - The unit-gate check in ``make loads``, which binds every load
+       condition against its gate's enable into the runs ``partial``,
+       ``workload`` and ``alternate``. Its self-test drops ``valid_5`` from
+       the energy gate and must fail in ``peak_offsets`` and ``edges``.
+   * - U2
+     - With the reset term taken out of the capture's sample gate, all twelve
+       bench runs still pass: ``core_reset`` streams samples in every cycle,
+       so the gate is open at the first reset edge anyway. A reset that comes
+       with ``capturing`` high and no sample in that cycle would leave the
+       capture running, and the next sample without ``dfe_first`` would be
+       stored at the old position.
+     - low
+     - The term is in the RTL. The gate check now also requires every unit
+       gate to be open from the second cycle of a reset. A bench case that
+       stops the samples before a reset in mid-capture would catch it too,
+       but the bench is locked, so it waits for a later bench.
+     - The gate check's reset property. Its self-test drops the term and must
+       fail in ``partial`` with the bench passing.
+   * - U3
+     - An enable that depends on a port input or on another unit's
+       combinational output would not settle a cycle ahead. All four are
+       flops on ``clk`` or a compare of one (``engine_state``), and
+       ``reset`` is the same synchronized signal that the other gates use.
+     - none
+     - None needed.
+     - Read from the RTL. Sign-off times every gate's enable as a clock
+       gating check (runs r27 and r28).
+   * - U4
+     - The 40 store gates now sit below the pipeline gate. While the parent
+       is closed its output stays low, so the store gates' latches stay
+       transparent with low outputs and pass no glitch, and the parent is
+       open whenever a store select bit is set.
+     - none
+     - None needed.
+     - The energy proof, the lockstep runs, and sign-off's clock checks on
+       the layout (runs r27 and r28).
+   * - U5
+     - The reset terms of the write, pipeline and engine gates pass edges in
+       reset to registers that have no reset, so losing them changes nothing
+       at the ports.
+     - none
+     - Kept, so that every hand-placed gate is open in reset as the
+       specification says.
+     - The gate check's reset property.
+   * - U6
+     - A flop that loses its gate would lower the share behind gates. Every
+       flop behind a unit gate already had an inferred gate, and keeps it.
+     - none
+     - None needed.
+     - The figures check on the final layout (run r28).
+
 Notes for the flow
 ------------------
 

@@ -621,13 +621,44 @@ lanes, all at the same stage. Each copy loads only ahead of a cycle in which a
 lane of its segment accumulates, so the broadcast wires of an idle segment
 hold still.
 
-Every hand-placed clock gate (band, segment, lane, derotator and the energy
-unit's store gates) is an ``ncm_clock_gate`` with ``scan_en`` as its test enable, and
+Every hand-placed clock gate (band, segment, lane, derotator, the four unit
+gates and the energy unit's store gates) is an ``ncm_clock_gate`` with ``scan_en`` as its test enable, and
 is open while its domain is in reset, so that registers behind it see a
 synchronous reset. Operand isolation holds the
 sample inputs of a masked lane and of an idle derotator at zero, so the
 broadcast buses do not toggle their adders. Synthesis infers gates for the
 other enabled registers. At least 90% of flops sit behind a clock gate.
+
+Unit gates
+^^^^^^^^^^
+
+Four units idle through most of every workload and have a gate of their own
+above the gates that synthesis infers for their registers. Without them,
+those inferred gates hang straight on the clock trunk, and their clock pins
+toggle in every cycle. In the release 1.1 layout 839 inferred gates sat on
+the trunk, and their clock pins made up about two thirds of the
+capacitance that the trunk switches in every cycle, idle or not.
+
+===============  ==================  ===========================  ===============================================
+Unit             Gate                Enable                       Registers behind it
+===============  ==================  ===========================  ===============================================
+configuration    ``u_write_gate``    ``write_valid``              staged registers, replica staging word
+capture          ``u_sample_gate``   ``sample_valid``             sample position, word assembly, word number
+energy           ``u_pipe_gate``     ``valid_1`` to ``valid_5``   data of stages 2 to 5, running peak, store gates
+tracking         ``u_engine_gate``   engine out of IDLE           engine's working registers, slots' result words
+===============  ==================  ===========================  ===============================================
+
+Each enable is computed from registers alone, so it settles at the edge
+that opens the cycle in which the registers behind the gate load, one cycle
+ahead of the edge that they need. Every load condition behind a gate implies
+its enable. In the energy unit, for example, ``sss_2`` implies ``valid_2``,
+a store select bit is set only beside ``valid_2``, and ``start_5`` implies
+``valid_5``. Registers whose load depends on an input of the same cycle stay
+on the core clock with their inferred gates: the configuration's active
+copies (``load_active``), the capture's sample register (``dfe_valid``),
+the energy unit's first stage (the groups' results) and the tracking unit's
+operands (``peak_accept``). The unit-gate check binds the load conditions
+of every gate into the bench's runs (see "Biwa-NCM verification").
 
 Scan
 ~~~~
@@ -732,6 +763,20 @@ placer kept the tree and repair buffers out of the regions. The clock wire
 below the band gates grew from 3,150 to 3,750 um per group to 11,000 to
 17,700 um, the lane loop's setup slack fell from +56.5 to +2.1 ps, and global
 routing overflowed by 83 tracks. The groups are therefore not held to bands.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The layout is built with LVT cells, and repair may choose SLVT where a path
+needs the speed. Every flop and clock gate starts as LVT. After the route
+ECO a leakage stage moves every cell that its paths do not need to RVT, and
+an SLVT cell that RVT would make too slow to LVT. It swaps only between
+cells of one outline and pin shape, so no wire moves. A cell keeps its
+flavour when the swap would leave under 30 ps of setup slack at SS on any
+path through it, or less hold slack than the route ECO's 13 ps margin. The
+clock tree's buffers and every clock gate stay LVT. The specification bounds
+only the SLVT share, at 28% of cells. "Biwa-NCM power" gives the derivation
+of the stage's margins and its figures.
 
 Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
 and M8 and M9 straps with the block's supply pins on M9; macros connect

@@ -133,6 +133,7 @@ module biwa_ncm #(
   ncm_capture u_capture (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .dfe_valid     (dfe_valid),
     .dfe_first     (dfe_first),
     .dfe_i         (dfe_i),
@@ -286,6 +287,7 @@ module biwa_ncm #(
   ncm_tracking u_tracking (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (scan_en),
     .beam_push            (beam_push),
     .beam_number          (beam_number),
     .beam_aborted         (beam_aborted),
@@ -323,6 +325,7 @@ module biwa_ncm #(
   ncm_config u_config (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .ring_request     (ring_request),
     .ring_address     (ring_address),
     .ring_data        (ring_data),

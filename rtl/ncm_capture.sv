@@ -4,6 +4,7 @@
 module ncm_capture (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         dfe_valid,
   input  logic         dfe_first,
@@ -26,6 +27,7 @@ module ncm_capture (
   logic        sample_taken;
   logic [13:0] sample_index;
   logic        word_full;
+  logic        sample_clk;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -44,13 +46,24 @@ module ncm_capture (
     end
   end
 
+  // Sample clock: the position, the word assembly and the word number load only in a cycle in which
+  // sample_valid is high, since a sample is taken only then. sample_valid is the port register of
+  // dfe_valid, so the gate's enable settles one cycle ahead of every load behind it, and the gate
+  // is open in reset like every hand-placed gate.
+  ncm_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_valid || reset),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
   // sample position
   assign capture_start = sample_valid & sample_first;
   assign sample_taken = capture_start | (sample_valid & capturing);
   assign sample_index = capture_start ? 14'd0 : sample_count;
   assign word_full = sample_taken & (sample_index[3:0] == 4'd15);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     if (reset) begin
       capturing <= 1'b0;
       sample_count <= '0;
@@ -62,7 +75,7 @@ module ncm_capture (
 
   // word assembly
   for (genvar m = 0; m < 16; m++) begin : g_position
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sample_clk) begin
       if (sample_taken && sample_index[3:0] == m) begin
         write_data[16*m +: 16] <= sample;
       end
@@ -78,7 +91,7 @@ module ncm_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     if (word_full) begin
       write_word <= sample_index[13:4];
     end

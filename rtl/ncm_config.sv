@@ -8,6 +8,7 @@ module ncm_config
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          scan_en,
 
   // ring crossing
   input  logic          ring_request,
@@ -43,6 +44,8 @@ module ncm_config
   logic [15:0]  staged_frequency_step;
   logic [9:0]   staged_sss_offset;
   logic [255:0] staged_coefficients;
+
+  logic         write_clk;
 
   logic         coefficient_write;
   logic [3:0]   coefficient_index;
@@ -88,32 +91,43 @@ module ncm_config
     end
   end
 
+  // Write clock: the staged registers and the replica staging word load only in a cycle in which
+  // write_valid is high. write_valid is a register, set in the cycle before, so the gate's enable
+  // settles one cycle ahead of every load behind it, and the gate is open in reset like every
+  // hand-placed gate. Synthesis infers the byte gates below it.
+  ncm_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_valid || reset),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   // staged registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (write_valid && write_address == REGISTER_GAINS) begin
       staged_gains <= write_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (write_valid && write_address == REGISTER_FSTEP_LOW) begin
       staged_frequency_step[7:0] <= write_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (write_valid && write_address == REGISTER_FSTEP_HIGH) begin
       staged_frequency_step[15:8] <= write_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (write_valid && write_address == REGISTER_SSS_LOW) begin
       staged_sss_offset[7:0] <= write_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (write_valid && write_address == REGISTER_SSS_HIGH) begin
       staged_sss_offset[9:8] <= write_data[1:0];
     end
@@ -125,7 +139,7 @@ module ncm_config
   assign coefficient_index = {write_address[5], write_address[3:1]};
 
   for (genvar i = 0; i < 32; i++) begin : g_coefficient_byte
-    always_ff @(posedge clk) begin
+    always_ff @(posedge write_clk) begin
       if (coefficient_write && {coefficient_index, write_address[0]} == i) begin
         staged_coefficients[8*i +: 8] <= write_data;
       end
@@ -173,7 +187,7 @@ module ncm_config
 
   // replica staging word
   for (genvar k = 0; k < 32; k++) begin : g_replica_byte
-    always_ff @(posedge clk) begin
+    always_ff @(posedge write_clk) begin
       if (write_valid && write_address == REGISTER_RDATA && byte_position == k) begin
         replica_data[8*k +: 8] <= write_data;
       end

@@ -100,6 +100,8 @@ module ncm_energy #(
   logic [34:0]              best_energy_5;
   logic [1:0]               best_group_5;
 
+  logic                     pipe_clk;
+
   // descriptor queue
   assign incoming = '{
     width: pass_width,
@@ -196,6 +198,19 @@ module ncm_energy #(
     end
   end
 
+  // Pipeline clock: the data registers of stages 2 to 5, the running peak and the PSS store's gates
+  // load only in a cycle in which one of valid_1 to valid_5 is high. Each load condition behind this
+  // gate implies one of them: sss_2 implies valid_2, write_select_2 is set only beside valid_2, and
+  // start_5 implies valid_5. The valid flags are registers, so the enable settles one cycle ahead of
+  // every load behind it, and the gate is open in reset like every hand-placed gate. Stage 1 loads on
+  // take, which the groups' results decide in the same cycle, so it stays on the core clock.
+  ncm_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (valid_1 || valid_2 || valid_3 || valid_4 || valid_5 || reset),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
   // stage 2: energy of one part
   always_ff @(posedge clk) begin
     if (reset || abort) begin
@@ -213,7 +228,7 @@ module ncm_energy #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (valid_1) begin
       position_2 <= position_1;
     end
@@ -225,7 +240,7 @@ module ncm_energy #(
     assign energy = (36'(high_square_i_1[g]) << 18) + (36'(cross_i_1[g]) <<< 10) + 36'(low_square_i_1[g]) +
                     (36'(high_square_q_1[g]) << 18) + (36'(cross_q_1[g]) <<< 10) + 36'(low_square_q_1[g]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       if (valid_1) begin
         energy_2[g] <= energy[33:0];
       end
@@ -235,13 +250,13 @@ module ncm_energy #(
   // PSS energy read a stage ahead of its sum
   // Lane numbers stop at LANES - 1, but the index is wider when LANES is no power of two. The guard
   // keeps every read inside the store, so no unknown value can reach stored_2.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (valid_1 && sss_1) begin
       stored_2 <= store[lane_1 < LANE_BITS'(LANES) ? lane_1 : '0];
     end
   end
 
-  // PSS energy store, one clock gate per lane word
+  // PSS energy store, one clock gate per lane word, below the pipeline gate
   // A select bit is set only in the cycle after valid_1, so the enable covers every change.
   always_ff @(posedge clk) begin
     if (reset || abort) begin
@@ -258,7 +273,7 @@ module ncm_energy #(
     logic [33:0] word [GROUPS];
 
     ncm_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (pipe_clk),
       .enable      (write_select_2[k] || reset),
       .test_enable (scan_en),
       .gated_clk   (store_clk)
@@ -284,14 +299,14 @@ module ncm_energy #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (sss_2) begin
       position_3 <= position_2;
     end
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_total
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       if (sss_2) begin
         total_3[g] <= used_2[g] ? 35'(energy_2[g]) + 35'(stored_2[g]) : 35'd0;
       end
@@ -311,7 +326,7 @@ module ncm_energy #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (valid_3) begin
       position_4 <= position_3;
       low_group_4 <= total_3[1] > total_3[0];
@@ -334,7 +349,7 @@ module ncm_energy #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (valid_4) begin
       position_5 <= position_4;
       if (high_energy_4 > low_energy_4) begin
@@ -348,7 +363,7 @@ module ncm_energy #(
   end
 
   // running peak of the beam, earlier offsets win a tie
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (start_5 || valid_5 && best_energy_5 > peak_energy) begin
       peak_energy <= best_energy_5;
       peak_position <= position_5;

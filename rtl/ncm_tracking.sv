@@ -5,6 +5,7 @@
 module ncm_tracking (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
 
   // beams from the scheduler
   input  logic               beam_push,
@@ -121,6 +122,7 @@ module ncm_tracking (
   logic [7:0]  engine_address;
   logic [63:0] engine_data;
   logic        engine_grant;
+  logic        engine_clk;
 
   // report port
   logic        rpt_valid_register;
@@ -149,6 +151,18 @@ module ncm_tracking (
       end
     end
   end
+
+  // Engine clock: the engine's working registers load only in its states from PREPARE to MANTISSA,
+  // and the result words of the report slots in WRITE_RSRP, so their clock passes only while the
+  // engine is out of IDLE. engine_state is a register, so the gate's enable settles one cycle ahead
+  // of every load behind it, and the gate is open in reset like every hand-placed gate. The operands
+  // that peak_accept loads stay on the core clock.
+  ncm_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_state != ENGINE_IDLE || reset),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
 
   // After an abort every beam still waiting for its peak is reported as aborted, and later peaks of
   // the run are dropped.
@@ -200,7 +214,7 @@ module ncm_tracking (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge engine_clk) begin
       if (slot_complete && engine_slot == s) begin
         slot_result[s] <= {timing_new[17:2], frequency_new[23:8], exponent, mantissa};
       end
@@ -284,7 +298,7 @@ module ncm_tracking (
   // errors and filter difference
   assign position_timing = {position, 4'd0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_state == ENGINE_PREPARE) begin
       timing_error <= 21'(position_timing) - $signed({3'b000, timing});
       rsrp_difference <= $signed({1'b0, measurement}) - $signed({1'b0, rsrp});
@@ -299,7 +313,7 @@ module ncm_tracking (
   end
 
   // loop gains
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_state == ENGINE_SHIFT) begin
       timing_step <= timing_error >>> timing_gain;
       frequency_error <= frequency_negative ? -$signed({1'b0, frequency_magnitude})
@@ -307,7 +321,7 @@ module ncm_tracking (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_state == ENGINE_MULTIPLY && multiply_step == 4'd0) begin
       timing_sum <= $signed({4'b0000, timing}) + 22'(timing_step);
       frequency_shift <= frequency_error >>> frequency_gain;
@@ -315,7 +329,7 @@ module ncm_tracking (
   end
 
   // timing and frequency updates
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_state == ENGINE_MULTIPLY && multiply_step == 4'd1) begin
       if (acquire) begin
         if (position_timing < 0) begin
@@ -342,7 +356,7 @@ module ncm_tracking (
   // COEF times (M - F), one coefficient bit per cycle from the low end
   assign product_sum = product_high + (product_low[0] ? 37'(rsrp_difference) : 37'sd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_state == ENGINE_SHIFT) begin
       product_high <= '0;
       product_low <= coefficient;
@@ -353,19 +367,19 @@ module ncm_tracking (
   end
 
   // (product + 2^14) >>> 15 from the high part and the two bits below it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_state == ENGINE_ROUND) begin
       rounded <= $signed({product_high, product_low[15]}) + $signed({37'd0, product_low[14]});
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_state == ENGINE_FILTER) begin
       filter_sum <= $signed({4'd0, rsrp}) + 39'(rounded);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_state == ENGINE_CLAMP) begin
       if (restart) begin
         rsrp_new <= measurement;
@@ -389,13 +403,13 @@ module ncm_tracking (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_state == ENGINE_EXPONENT) begin
       exponent <= exponent_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_state == ENGINE_MANTISSA) begin
       mantissa <= 20'(rsrp_new >> exponent);
     end

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of ncm_group.sv with one known fault each, for the self-tests of the segment-load check."""
+"""Copies of an RTL file with one known fault each, for the self-tests of the segment-load and unit-gate checks."""
 
 import argparse
 import sys
@@ -9,11 +9,18 @@ from pathlib import Path
 # reload: a segment clock no longer waits for markers that entered the band while it ran, so the first
 # marker of a narrow pass that follows a wide one stops inside the segments beyond it.
 # band: the band enable held at 1 after reset, as if live_3 were stuck at 1 in it, so the band clock never stops.
+# pipe (rtl/ncm_energy.sv): the energy pipeline gate's enable without valid_5, so the running peak misses
+# the edge of a lane's last result.
+# sample (rtl/ncm_capture.sv): the capture's sample gate without its reset term, so a reset that comes
+# while no sample arrives leaves the capture running.
 MUTATIONS = {
     "busy": ("segment_busy[k / SEGMENT] = segment_busy[k / SEGMENT] || enable_next[k];",
              "segment_busy[k / SEGMENT] = 1'b1;"),
     "band": ("band_enable <= live_2 || live_3 || drain != '0;",
              "band_enable <= live_2 || 1'b1 || drain != '0;"),
+    "pipe": ("valid_1 || valid_2 || valid_3 || valid_4 || valid_5 || reset",
+             "valid_1 || valid_2 || valid_3 || valid_4 || reset"),
+    "sample": (".enable      (sample_valid || reset),", ".enable      (sample_valid),"),
     "reload": ("(live_3 && segment_reach[s]) || (marker_entering && segment_enable[s]);",
                "(live_3 && segment_reach[s]);"),
 }

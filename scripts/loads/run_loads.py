@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Segment-load and segment-clock check of the RTL, made in runs of the main bench with tb/loads bound into every
-group."""
+"""Segment-load, segment-clock and unit-gate check of the RTL, made in runs of the main bench with tb/loads bound
+into every group and into the four units with a gate of their own."""
 
 import argparse
 import json
@@ -11,14 +11,17 @@ import sys
 import time
 from pathlib import Path
 
-CHECK_FILE = "tb/loads/ncm_loads_check.sv"
+CHECK_FILES = ["tb/loads/ncm_loads_check.sv", "tb/loads/ncm_gate_check.sv"]
 GROUPS = 4
+GATED_UNITS = ("config", "capture", "energy", "tracking")
 ROW = re.compile(r"^LOADS: \S*g_group\[(\d+)\]\.u_group\.u_loads_check\.g_copy\[\d+\] segment (\d+): "
                  r"(\d+) checked, (\d+) idle, (\d+) exposed, (\d+) busy, "
                  r"(\d+) hold failures, (\d+) load failures, (\d+) unknown, "
                  r"(\d+) stopped, (\d+) stops, (\d+) marker failures$")
 BAND_ROW = re.compile(r"^LOADS: \S*g_group\[(\d+)\]\.u_group\.u_loads_check band: "
                       r"(\d+) idle cycles checked, (\d+) band failures$")
+GATE_ROW = re.compile(r"^GATES: (\w+): (\d+) load cycles, (\d+) closed cycles, (\d+) reset cycles, "
+                      r"(\d+) failures$")
 FIELDS = ("checked", "idle", "exposed", "busy", "hold", "load", "unknown", "stopped", "stops", "marker")
 FAILURES = ("hold", "load", "unknown", "marker")
 
@@ -57,7 +60,7 @@ def cell_models(kit_folder, names, out_folder):
 def read_run(log_path):
     """The bench's verdict, the count rows (segments and bands) and the check's failure messages."""
     if not log_path.is_file():
-        return None, [], [], []
+        return None, [], [], [], []
     lines = log_path.read_text(errors="replace").splitlines()
     verdicts = [line for line in lines if line.startswith("BENCH PASS") or line.startswith("BENCH FAIL")]
     rows = []
@@ -72,11 +75,18 @@ def read_run(log_path):
         if match:
             group, checked, failures = (int(value) for value in match.groups())
             bands.append({"group": group, "checked": checked, "band": failures})
-    messages = [line for line in lines if re.search(r"LOADS (HOLD|LOAD|ENABLE|MARKER|BAND):", line)]
-    return (verdicts[-1] if verdicts else None), rows, bands, messages
+    gates = []
+    for line in lines:
+        match = GATE_ROW.match(line)
+        if match:
+            unit, loads, closed, resets, failures = match.group(1), *(int(value) for value in match.groups()[1:])
+            gates.append({"unit": unit, "loads": loads, "closed": closed, "resets": resets, "gate": failures})
+    messages = [line for line in lines if re.search(r"(LOADS (HOLD|LOAD|ENABLE|MARKER|BAND)|GATES (LOAD|RESET|UNKNOWN)):",
+                                                    line)]
+    return (verdicts[-1] if verdicts else None), rows, bands, gates, messages
 
 
-def judge(code, timeout_s, verdict, rows, bands, copies, log_path, bench_may_fail=False):
+def judge(code, timeout_s, verdict, rows, bands, gates, copies, log_path, bench_may_fail=False):
     """Problems of one run that stop it from counting at all, then the check's own failures."""
     if code == 124:
         return f"time-out after {timeout_s} s", []
@@ -91,6 +101,8 @@ def judge(code, timeout_s, verdict, rows, bands, copies, log_path, bench_may_fai
         return f"{len(rows)} count rows for {len(expected)} segments (simulator exit {code})", []
     if sorted(band["group"] for band in bands) != list(range(GROUPS)):
         return f"{len(bands)} band rows for {GROUPS} groups (simulator exit {code})", []
+    if sorted(gate["unit"] for gate in gates) != sorted(GATED_UNITS):
+        return f"{len(gates)} unit-gate rows for {len(GATED_UNITS)} units (simulator exit {code})", []
 
     failures = []
     for row in rows:
@@ -103,6 +115,13 @@ def judge(code, timeout_s, verdict, rows, bands, copies, log_path, bench_may_fai
     for band in bands:
         if band["band"]:
             failures.append(f"group {band['group']}: {band['band']} band failures")
+    for gate in gates:
+        if gate["gate"]:
+            failures.append(f"{gate['unit']} gate: {gate['gate']} failures")
+        if gate["closed"] == 0:
+            failures.append(f"{gate['unit']} gate: never closed, so a load that it misses could not have been seen")
+        if gate["resets"] == 0:
+            failures.append(f"{gate['unit']} gate: no reset cycle, so a gate closed in reset could not have been seen")
     if sum(band["checked"] for band in bands) == 0:
         failures.append("no group was idle past its drain, so a band clock left running could not have been seen")
     if sum(row["exposed"] for row in rows) == 0:
@@ -135,6 +154,9 @@ def main():
     parser.add_argument("--expect-band-failure", action="store_true",
                         help="self-test: pass only if every run ends with the bench passing and the band check "
                              "failing in some group, and nothing else failing")
+    parser.add_argument("--expect-gate-failure", metavar="UNIT", choices=GATED_UNITS,
+                        help="self-test: pass only if every run ends with the gate check failing in UNIT alone, "
+                             "whatever the bench's verdict")
     parser.add_argument("--expect-marker-failure", action="store_true",
                         help="self-test: pass only if every run ends with the marker check failing in some segment, "
                              "whatever the bench's verdict")
@@ -157,7 +179,7 @@ def main():
         if Path(copy).read_bytes() == (root / original).read_bytes():
             fail(f"{copy} is the same as {original}")
         design_files[design_files.index(original)] = copy
-    sources = args.models + design_files + bench["files"] + [CHECK_FILE]
+    sources = args.models + design_files + bench["files"] + CHECK_FILES
     missing = [name for name in sources if not (root / name).is_file()]
     if missing:
         fail(f"missing files {', '.join(missing)}")
@@ -186,9 +208,9 @@ def main():
         start = time.time()
         code = subprocess.run(command).returncode
         seconds = time.time() - start
-        verdict, rows, bands, messages = read_run(run_log)
-        problem, failures = judge(code, args.timeout_s, verdict, rows, bands, copies, run_log,
-                                  bench_may_fail=args.expect_marker_failure)
+        verdict, rows, bands, gates, messages = read_run(run_log)
+        problem, failures = judge(code, args.timeout_s, verdict, rows, bands, gates, copies, run_log,
+                                  bench_may_fail=args.expect_marker_failure or args.expect_gate_failure)
 
         print(f"  {test}: group segment  checked     idle  exposed     busy  stopped  stops  failures")
         for row in sorted(rows, key=lambda row: (row["group"], row["segment"])):
@@ -198,6 +220,9 @@ def main():
         for band in sorted(bands, key=lambda band: band["group"]):
             print(f"  {test}: group {band['group']} band: {band['checked']} idle cycles checked, "
                   f"{band['band']} failures")
+        for gate in sorted(gates, key=lambda gate: gate["unit"]):
+            print(f"  {test}: {gate['unit']} gate: {gate['loads']} load cycles, {gate['closed']} closed cycles, "
+                  f"{gate['resets']} reset cycles, {gate['gate']} failures")
         for message in messages[:6]:
             print(f"  {test}: {message}")
         passed = problem is None and not failures
@@ -205,6 +230,7 @@ def main():
             f"{seconds:.0f} s)")
         results.append({"test": test, "exit": code, "seconds": round(seconds, 1), "verdict": verdict,
                         "problem": problem, "failures": failures, "passed": passed, "rows": rows, "bands": bands,
+                        "gates": gates,
                         "log": str(run_log)})
 
     (out / "summary.json").write_text(json.dumps({"replace": args.replace, "seed": args.seed,
@@ -232,6 +258,17 @@ def main():
                   and any(band["band"] for band in result["bands"])
                   and not any(row[kind] for row in result["rows"] for kind in FAILURES)]
         log(f"self-test: the band check failed in {len(caught)} of {len(results)} runs")
+        print(f"SELFTEST {'PASS' if len(caught) == len(results) else 'FAIL'}: {len(caught)} passed, "
+              f"{len(results) - len(caught)} failed")
+        sys.exit(0 if len(caught) == len(results) else 1)
+
+    # Self-test: every run must end with the unit's gate check failing, and no other unit's
+    if args.expect_gate_failure:
+        unit = args.expect_gate_failure
+        caught = [result for result in results if result["problem"] is None
+                  and any(gate["unit"] == unit and gate["gate"] for gate in result["gates"])
+                  and not any(gate["unit"] != unit and gate["gate"] for gate in result["gates"])]
+        log(f"self-test: the gate check failed in {unit} in {len(caught)} of {len(results)} runs")
         print(f"SELFTEST {'PASS' if len(caught) == len(results) else 'FAIL'}: {len(caught)} passed, "
               f"{len(results) - len(caught)} failed")
         sys.exit(0 if len(caught) == len(results) else 1)
