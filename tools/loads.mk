@@ -1,4 +1,5 @@
-# Segment-load check: Poppy runs the main bench on the RTL with tb/loads bound into every group
+# Segment-load and unit-gate check: Poppy runs the main bench on the RTL with tb/loads bound into every group
+# and into the four units with a gate of their own
 
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -19,7 +20,10 @@ loads:
 # the bench passing and the hold check failing in group 1. With segment clocks that stop without
 # waiting for the markers in flight, every run with a narrow pass after a wide one must end with
 # the marker check failing, whatever the bench says. With the band enable held at 1 the bench must
-# pass and only the band check fail.
+# pass and only the band check fail. With valid_5 left out of the energy pipeline gate's enable, the
+# runs whose last lane of a pass can hold the beam's peak must end with the gate check failing in the
+# energy unit alone, whatever the bench says. With the capture's sample gate closed in reset, a run must
+# end with the bench passing and the gate check failing in the capture unit alone.
 loads-selftest:
 	python3 scripts/loads/mutate_group.py --mutation busy --out $(LOADS_BUILD)/selftest/ncm_group.sv
 	$(LOADS_RUN) --replace rtl/ncm_group.sv=$(LOADS_BUILD)/selftest/ncm_group.sv --out $(LOADS_BUILD)/selftest \
@@ -30,3 +34,11 @@ loads-selftest:
 	python3 scripts/loads/mutate_group.py --mutation reload --out $(LOADS_BUILD)/selftest_reload/ncm_group.sv
 	$(LOADS_RUN) --replace rtl/ncm_group.sv=$(LOADS_BUILD)/selftest_reload/ncm_group.sv \
 	  --out $(LOADS_BUILD)/selftest_reload --tests workload alternate --expect-marker-failure
+	python3 scripts/loads/mutate_group.py --source rtl/ncm_energy.sv --mutation pipe \
+	  --out $(LOADS_BUILD)/selftest_pipe/ncm_energy.sv
+	$(LOADS_RUN) --replace rtl/ncm_energy.sv=$(LOADS_BUILD)/selftest_pipe/ncm_energy.sv \
+	  --out $(LOADS_BUILD)/selftest_pipe --tests peak_offsets edges --expect-gate-failure energy
+	python3 scripts/loads/mutate_group.py --source rtl/ncm_capture.sv --mutation sample \
+	  --out $(LOADS_BUILD)/selftest_sample/ncm_capture.sv
+	$(LOADS_RUN) --replace rtl/ncm_capture.sv=$(LOADS_BUILD)/selftest_sample/ncm_capture.sv \
+	  --out $(LOADS_BUILD)/selftest_sample --tests partial --expect-gate-failure capture
