@@ -34,6 +34,7 @@ GATES = [
     ("band gate", r"\.u_band_gate\."),
     ("derotator gate", r"\.u_derotator\.u_gate\."),
     ("energy store gate", r"^u_energy\..*\.u_gate\."),
+    ("unit gate", r"^u_(config\.u_write|capture\.u_sample|energy\.u_pipe|tracking\.u_engine)_gate\."),
 ]
 GATE_LEVELS = [name for name, _ in GATES] + ["inferred gate", "none"]
 
