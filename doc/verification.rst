@@ -267,7 +267,20 @@ wide pass, and the marker assertion fails in the ``workload`` and
 ``alternate`` runs. The ``partial`` run has no wide pass, so it cannot show
 that fault.
 
-The checker also holds the band clock gate to the specification's idle rule:
+A second checker holds the four unit gates (specification, Unit gates) to
+their load conditions. Bound into the configuration, capture, energy and
+tracking units, it lists the condition of every register behind each gate,
+as the RTL writes it, and asserts that each one comes with the gate's enable
+in the same cycle, and that every gate is open from the second cycle of a
+reset on. In the same three runs it sees each gate closed in 28,000 to
+47,000 cycles and loading in 260 to 16,400, with no failure. Two self-test
+copies must fail it in one unit alone: the energy pipeline gate without
+``valid_5`` fails in ``peak_offsets`` and ``edges`` (the bench fails there
+too, since the beam's peak is then lost when a pass's last lane holds it),
+and the capture's sample gate without its reset term fails in ``partial``,
+where the bench passes.
+
+The first checker also holds the band clock gate to the specification's idle rule:
 once a group has had no live cycle (``live_1`` to ``live_4``) for N + 12
 cycles, eight more than the band's drain, its band enable must be low. On the
 RTL the three runs check 19,000 to 59,000 such cycles per group with no
@@ -280,18 +293,21 @@ Survivors of the current draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the RTL with segment clock gates the mutant check catches 25 of 30, one
-short of its bar, and 17 of 20 in control logic (r20, and again in r22 and
-r23). The check's own proof gives each mutant 20 s of CPU time for an induction proof and 24 s for a
-property-directed one. Those limits stay the same at patience 10 (run r22),
-although the command's help says that patience multiplies every time-out,
-and the proofs of all five survivors stopped at them undecided. The pending
-row therefore starts with ``tool:``, and the answers in this table stand in
-its place. Each survivor, with what answers it:
+short of its bar, and 17 of 20 in control logic (r20, and again in r22, r23
+and r24). The unit gates of release 1.2 left the draw as it was: the same 30
+and 20 mutants, with the same survivors at shifted line numbers. The check's
+own proof gives each mutant 20 s of CPU time for an induction proof and 24 s
+for a property-directed one, at any patience (run r22), and its help now says
+that a mutant still undecided after about a minute is a survivor. The five
+survivors are therefore survivors by the check's own rule, and the pending
+row names them without ``tool:`` (run r24). The bench is locked, so the
+answers in this table stand in for a better bench test. Each survivor, with
+what answers it:
 
 ======================================  =======  ===========================================================
 Survivor                                Draw     Answer
 ======================================  =======  ===========================================================
-``used_2[1]`` at 1 (energy, line 201)   all      argument below; the unit proof shows that the unit's own
+``used_2[1]`` at 1 (energy, line 216)   all      argument below; the unit proof shows that the unit's own
                                                  port differs
 ``live_3`` at 1 in the band enable      all      caught by the band check of ``make loads``; unit proof
 (group, line 218)                                undecided
@@ -300,13 +316,13 @@ live cycles (group, line 198)                    (with a cut, below)
 ``segment_busy`` at 1 (group, line      all      caught by the hold check of ``make loads``; unit proof
 305)                                             undecided
 RSRP clamp never taken (tracking,       all      argument under Mutants; no unit proof, because the unit's
-line 374)                                        input would need the energy bound
+line 388)                                        input would need the energy bound
 ``read_timing_valid`` high in reset     control  argument under Mutants; the unit's own port differs
 (scheduler, line 456)
 lane ``last`` without reset (lane,      control  argument under Mutants; unit proof undecided
 line 49)
 ``best_energy_5`` loaded in every       control  argument under Mutants; unit proof undecided
-cycle (energy, line 338)
+cycle (energy, line 353)
 ======================================  =======  ===========================================================
 
 No bench test was found for any of them, since none reaches a port in any
@@ -517,10 +533,15 @@ Known weaknesses
   ``segment_busy``) or are unreachable (the RSRP clamp). The unit proof of
   ``replica_q_4`` does not move the check's count, which takes only its own
   proof.
-* Partial-load power meets its limit by 2.9 points at TT on the release
-  layout (37.1% of full load), and idle by 6.2 points (8.8%). At SS, where
-  leakage is about eight times larger, partial load is 41.5% and idle
-  15.0%. The limits are judged at TT (doc/power.rst).
+* No bench run resets the core in mid-capture while no sample arrives, so
+  the bench would pass with the capture's sample gate closed in reset. The
+  unit-gate check catches that, and a bench case waits for a later bench,
+  since this one is locked (design review, U2).
+* The unit-gate check, like the segment-load check, reads names inside the
+  units and runs on the RTL alone, with three of the twelve runs. The loss
+  of ``valid_5`` from the energy gate shows only in runs whose last lane of
+  a pass holds the beam's peak, which ``partial``, ``workload`` and
+  ``alternate`` never have.
 * The ``ring_late`` order is outside the power-up rule, since the rule asks
   for both resets at power-up.
 
@@ -549,7 +570,7 @@ Check                What it does
                      sample fails.
 ``power-ratios``     the ``workload``, ``idle`` and ``partial`` runs on the final netlist from a
                      seeded random start, with the extracted typical parasitics; idle at most 15%
-                     and partial load at most 40% of full load at TT
+                     and partial load at most 40% of full load, at TT and at SS
 ===================  ===========================================================================
 
 The four-state check runs these orders of the two resets:
