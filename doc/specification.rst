@@ -744,12 +744,16 @@ of the freeze (layouts r10 to r17) group 0 lay along the south edge, group 1
 along the north edge, and groups 2 and 3 shared the middle, with their lane
 registers' centres 31.7 (group 0), 93.0, 108.1 and 164.9 um (group 1) above
 the die's south edge. With the segment clock gates the placer chose another
-order. In the release layout (r20) the lane registers of groups 0 to 3 have
+order. In the release 1.1 layout (r20) the lane registers of groups 0 to 3 had
 their centres at (122.6, 164.6), (64.2, 103.1), (204.9, 39.6) and
-(188.3, 116.6) um: group 0 along the north edge, group 2 along the south edge
-at the east, group 3 in the middle to the east, and group 1 in the middle to
-the west, beside the snapshot block. The lane loop's setup slack is within
-6 ps across the four groups (76.6 to 82.3 ps in the flow's final report).
+(188.3, 116.6) um. With the unit gates of release 1.2 the placer chose again:
+in its layout (r27, r28) the centres are at about (124.8, 34.9),
+(130.7, 168.2), (190.5, 123.7) and (71.4, 96.5) um, so group 0 lies along the
+south edge, group 1 along the north edge, group 2 in the middle to the east
+and group 3 in the middle to the west, beside the snapshot block. At global
+route the lane loop's setup slack is within 6.4 ps across the four groups
+(72.5 to 78.9 ps in the flow's report), and the leakage stage then spends it
+down to its margin of 30 ps in every group.
 The energy unit takes the east ends of the groups. The replica
 pair sits on the north edge at the east, beside the configuration unit and
 under the ring pins, and the context SRAM sits on the south edge near tracking
