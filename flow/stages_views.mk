@@ -104,13 +104,13 @@ VIEWS_EQUIV_DIR ?= $(VIEWS_DIR)_equivalence
 .PHONY: views-equivalence
 views-equivalence:
 	rm -rf $(VIEWS_EQUIV_DIR) && mkdir -p $(VIEWS_EQUIV_DIR)/in
-	$(EQUIV_REFERENCE) --top $(DESIGN_NAME) $(addprefix --lib ,$(SYNTH_LIB_FILES) $(SYNTH_MACRO_LIB_FILES)) \
+	$(EQUIV_REFERENCE) --top $(DESIGN_NAME) $(addprefix --lib ,$(call corner_libs,SS)) \
 	  $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out \
 	  --findings $(VIEWS_EQUIV_DIR)/in/ref.findings -o $(VIEWS_EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	python3 scripts/views/drop_ports.py --port scan_out $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/hints $(VIEWS_EQUIV_DIR)/in/hints
 	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(NUM_CORES)|' \
-	  -e "s|@LIBS@|$(call quoted_list,$(SYNTH_LIB_FILES) $(SYNTH_MACRO_LIB_FILES))|" \
+	  -e "s|@LIBS@|$(call quoted_list,$(call corner_libs,SS))|" \
 	  $(EQUIV_JOB) > $(VIEWS_EQUIV_DIR)/job.yaml
 	@cd $$(realpath $(VIEWS_EQUIV_DIR)) && $(EQUIV_CHECK) job.yaml > run.log 2>&1; status=$$?; cd $(CURDIR); \
 	tail -5 $(VIEWS_EQUIV_DIR)/run.log; \
