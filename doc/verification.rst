@@ -822,6 +822,19 @@ against its tolerance being ``ring_in[3]``'s setup (+0.36 ps against
 0.58 ps), and the whole check passes 23 items on the release layout. TT hold
 arcs come out up to 0.32 ps under flat timing, inside their tolerance.
 
+On the release 1.2 layout (run r28) the check first passed 20 of its 23
+items. Its equivalence run read only the synthesis libraries and stopped on
+an RVT cell of the netlist; with the slow-corner libraries of all three
+flavours (commit 0094e9a) it passes. The SS and FF models still miss their
+tolerance on one clock-to-output arc, the late rise of ``scan_out[2]``: the
+model is 0.556 ps slower than flat timing at SS against a tolerance of
+0.517 ps, and 0.440 ps against 0.349 ps at FF (a second FF arc of the same
+port is over as well). That port's buffer is a ``BUFx2`` that the leakage
+stage moved to RVT. The other 609 arcs at SS and 608 at FF pass, every TT
+arc passes, and so do the LEF, netlist, layout, GDS and SDC items. The cause
+of the two misses was not found, so the item is listed as open in the
+README.
+
 Open and not checked:
 
 * The tolerance is wide where the model's load axis is sparse: up to 7.4 ps on

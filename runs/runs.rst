@@ -33,6 +33,11 @@ r20    release layout, make signoff: OPEN  40     sign-off     +80.9      0     
 r21    clock tree census, no new layout    40     analysis     .          .            .         .         .            .
 r22    mutant check alone, patience 10     40     sign-off     .          .            .         .         .            .
 r23    release 1.1, record and release     40     sign-off     +80.9      0            +11.0 FF  0         0 judged     14,935
+r24    mutant check again, row restated    40     sign-off     .          .            .         .         .            .
+r25    leakage stage on the r23 layout     40     sign-off     +29.8      0            +14.0 FF  .         .            14,935
+r26    16-bit inferred gates (dropped)     40     routed       +26.6      0            +14.1 FF  0         0 markers    15,122
+r27    unit clock gates, leakage stage     40     routed       +27.3      0            +14.0 FF  0         0 markers    14,959
+r28    release 1.2, record and release     40     sign-off     +31.6      0            +13.8 FF  0         0 judged     14,959
 =====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
 
 .. [1] A trial global route outside the flow, with three extra iterations.
@@ -43,7 +48,11 @@ The r08, r10 and r13 rows are after extraction, at SS for setup and FF for
 hold, in the flow's own report. The r12, r14, r15, r16, r20 and r23 rows are sign-off's slack check at SS
 and FF; its DRC column counts the markers that sign-off judges. r21 builds
 no layout and counts the clock trees of r15, the r19 layouts and r20. r22
-runs only the mutant check, at patience 10.
+runs only the mutant check, at patience 10, and r24 again at patience 3.
+r25's row is sign-off's slack check alone on the r23 layout after the
+leakage stage; r26 and r27 are the flow's own final report, where the
+worst setup path of r27 is a ``scan_en`` path that sign-off holds low in
+``func``. The r28 row is sign-off's.
 ``signoff.csv`` is written by the sign-off command's ``--record``, with the
 figures of the last recorded whole run.
 
@@ -53,4 +62,6 @@ Records: ``r01_first_synthesis.rst``, ``r03_placement_n32.rst`` (with r02),
 ``r12_signoff_pass_r10.rst``, ``r13_tree_scan_order.rst``, ``r14_signoff_clean_checkout.rst``,
 ``r15_tree_buffer_sizes.rst``, ``r16_release_bars_r15.rst``, ``r17_lane_loop_margin.rst``,
 ``r18_group_bands.rst``, ``r19_segment_gates.rst``, ``r20_release_layout.rst``,
-``r21_clock_tree_census.rst``, ``r22_mutant_proof_limit.rst``, ``r23_release_1_1.rst``.
+``r21_clock_tree_census.rst``, ``r22_mutant_proof_limit.rst``, ``r23_release_1_1.rst``,
+``r24_mutant_check_again.rst``, ``r25_leakage_recovery.rst``, ``r26_inferred_gate_size.rst``,
+``r27_unit_gates.rst``, ``r28_release_1_2.rst``.
