@@ -305,8 +305,8 @@ Review of the unit clock gates
 ------------------------------
 
 The four unit gates of release 1.2 ("Biwa-NCM specification", Unit gates)
-change the clock structure, so a reviewer who had no part in the change
-reviewed the RTL diff against the rules for hand-placed gates. Besides
+change the clock structure, so the RTL diff had an independent review
+against the rules for hand-placed gates before it landed. Besides
 reading it, the review proved each gated unit equal at its ports to the
 unit without the gate (each gate taken as an enable of its registers, every
 input free in every cycle, from a start of zeros), and ran every bench test
