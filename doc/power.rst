@@ -156,7 +156,12 @@ on any path that ended under a margin through a change of load. Trying the
 SLVT cells first, since one SLVT cell that reaches LVT saves as much as six
 LVT cells that reach RVT, ended with more SLVT and more leakage, because an
 SLVT cell in RVT loads its driver differently and six times more swaps came
-back in the check (run r25).
+back in the check (run r25). In that last check, an endpoint under either
+margin after the swaps has the swapped cells on its worst path returned to
+their first flavour, and the check repeats until no endpoint is under a
+margin. A swap that breaks a slew, capacitance or fanout limit that held
+before is returned too. Slack is read on the wires that the stage extracts
+from the routed database, at both corners.
 
 =====================  ======  ===============  ===============  ==============  ===========
 Layout                 Cells   RVT              LVT              SLVT            Flops, RVT

@@ -1,23 +1,4 @@
-# Leakage recovery on the routed database: threshold-voltage swaps between footprint-equal cells
-#
-# Every ASAP7 cell exists in RVT, LVT and SLVT with the same outline and pins, so a swap changes no
-# wire and no place, only the cell's implant layers in the GDS. Cells on paths with slack go to RVT,
-# which leaks about a seventh of LVT and a fortieth of SLVT at SS; cells that a path needs keep a
-# faster flavour. The clock tree's buffers and the clock gates are left as they are (doc/power.rst,
-# Threshold voltage).
-#
-# Steps, on the wires extracted from the routed database:
-#  1. bulk: every candidate whose worst setup slack at the slow corner is at least LEAKAGE_BULK_SLACK
-#     goes to RVT at once. That threshold is derived in doc/power.rst so that a path keeps
-#     LEAKAGE_SETUP_MARGIN even when every one of its cells is swapped.
-#  2. one by one, in order of falling slack: each remaining candidate is tried in RVT, and an SLVT
-#     cell that fails in RVT is tried in LVT. A swap is kept when every pin of the cell still has
-#     LEAKAGE_SETUP_MARGIN of setup slack, and LEAKAGE_HOLD_MARGIN of hold slack or what it had
-#     before if that was less, at both corners.
-#  3. check: any endpoint under either margin after steps 1 and 2, through a driver's load change for
-#     instance, has the swapped cells on its worst path returned to their first flavour, and the
-#     check repeats until no endpoint is under a margin. Cells whose swap breaks a slew, capacitance
-#     or fanout limit that held before are returned too.
+# Leakage recovery: threshold-voltage swaps by slack on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc

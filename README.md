@@ -123,8 +123,8 @@ Open and known weaknesses (doc/verification.rst has the full list):
   those of release 1.1, and the unit gates left the draw as it was. The
   bench is locked, so `make loads` catches `live_3` and `segment_busy`
   inside the group, `make mutant-unit-proofs` proves `replica_q_4` equal at
-  its group's ports, and `used_2` and the RSRP clamp rest on arguments until
-  a later bench catches them;
+  its group's ports, and `used_2` and the RSRP clamp change no port, for the
+  reasons in doc/verification.rst (Mutants), so no bench test can catch them;
 - `make views-check` fails two of its 23 items: the SS and FF timing
   models are 0.04 and 0.09 ps further from flat timing than their tolerance
   on the late rise of `scan_out[2]`, whose port buffer is now RVT; the
