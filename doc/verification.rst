@@ -676,9 +676,18 @@ plain session, with the mode's own SDC too.
 Each timing model is written in a session of its own with only its corner's
 libraries loaded, from the functional SDC without ``set_driving_cell``,
 because the model would otherwise count the clock port's driver into every
-arc. The writer leaves the on-chip variation off the clock-to-output arcs,
-so ``scripts/views/derate_arcs.py`` scales them by the SDC's late (1.05) and
-early (0.95) derates. The reset inputs ``rst_n`` and ``ring_rst_n`` get a
+arc. The writer's late clock-to-output values lie above flat timing of the
+same session at the tables' own points, by 0.18 to 1.02 ps at SS and 0.05 to
+0.60 ps at TT and FF on release 1.2, by nearly the same amount at every load
+and clock slew of a table; its early values agree to 0.1 ps. So
+``flow/handoff.tcl`` times every point of the clock-to-output tables flat in
+the writer's session (the clock port's ramp at the table's slew, the output's
+load at the table's capacitance less the pin's own) and
+``scripts/views/retime_arcs.py`` writes those times into the tables, to
+0.0001 ps. The writer leaves the on-chip variation off the clock-to-output
+arcs, and so do these times, so ``scripts/views/derate_arcs.py`` then scales
+them by the SDC's late (1.05) and early (0.95) derates, rounding once to
+0.01 ps. The reset inputs ``rst_n`` and ``ring_rst_n`` get a
 recovery arc against the propagated clock. Their bound of one period that
 ignores clock latency has no Liberty form, so the parent must keep its own
 ``set_max_delay`` on them. The bounds between ``clk`` and ``ring_clk`` stay
@@ -832,8 +841,21 @@ model is 0.556 ps slower than flat timing at SS against a tolerance of
 port is over as well). That port's buffer is a ``BUFx2`` that the leakage
 stage moved to RVT. The other 609 arcs at SS and 608 at FF pass, every TT
 arc passes, and so do the LEF, netlist, layout, GDS and SDC items. The cause
-of the two misses was not found, so the item is listed as open in the
-README.
+was the writer's late bias above. At the table points, with no interpolation,
+the late rise table of ``scan_out[2]`` lay 0.73 ps (SS) and 0.48 ps (FF) above
+flat timing before derating, at every load from 3.9 to 92 fF and every clock
+slew. The interpolation along the load axis moved the figure by about
+-0.1 ps only, toward flat timing; the lumped load on the port's resistive net
+(820 ohm) is not the cause, since the bias is the same at 3.9 and at 92 fF;
+and the derate and the check's lookup point (the clock's ramp, the pin's
+3.89 fF plus 10 fF) agree with flat timing. With the tables timed flat, the models of release 1.2 pass all 610
+arcs at SS, TT and FF: ``scan_out[2]``'s late rise is 554.960 ps against
+555.173 ps flat at SS (tolerance 0.517 ps) and 293.607 ps against 293.676 ps
+at FF (0.349 ps). The late arcs now come out 0.02 to 0.75 ps under flat
+timing, as the early ones did before, from the interpolation along the clock
+slew axis, inside their tolerance; the worst against its tolerance is
+``scan_out[4]``'s late fall at SS (-0.304 ps against 0.377 ps) and at FF
+(-0.237 ps against 0.291 ps). The self-test fails its five damaged inputs.
 
 Open and not checked:
 
@@ -844,9 +866,6 @@ Open and not checked:
   shift mode (none is written) are not compared, and ``scan_en`` and
   ``scan_mode``, which the functional mode holds, have no arcs. The reset
   inputs are compared as recovery arcs, not against their one-period bound.
-* At TT the clock-to-output arcs differ from flat timing by about -0.15 to
-  +0.22 ps even where the clock's slew lies on a table point. That is inside
-  their tolerance, and its cause, probably the load axis, was not looked for.
 * The worst hold slack at SS is 0.5 ps lower in a fresh OpenSTA session than
   in the sign-off run, on the same path inside the block, where the data
   arrives 0.6 ps earlier. The cause was not looked for.

@@ -41,6 +41,7 @@ views-write:
 	  HANDOFF_ODB=$(VIEWS_ODB) HANDOFF_SPEF=$(VIEWS_SIGNOFF)/parasitics/$(corner).spef \
 	  HANDOFF_SDC=$(VIEWS_DIR)/logs/model_func.sdc HANDOFF_DIR=$(VIEWS_DIR) \
 	  HANDOFF_FIRST=$(if $(filter $(corner),$(firstword $(VIEW_CORNERS))),1,0) HANDOFF_SUPPLY_LAYER=M9 \
+	  HANDOFF_RETIME=scripts/views/retime_arcs.py \
 	  $(LAYOUT_SCRIPT) flow/handoff.tcl > $(VIEWS_DIR)/logs/$(corner).log 2>&1 && \
 	  python3 scripts/views/derate_arcs.py $(VIEWS_DIR)/$(DESIGN_NAME)_$(call lower,$(corner)).lib \
 	    $(VIEWS_DIR)/logs/model_func.sdc || { tail $(VIEWS_DIR)/logs/$(corner).log; exit 1; };)
