@@ -126,9 +126,10 @@ Registers
 ---------
 
 Register writes reach the staged configuration in the core. The run copies
-gains, ``FSTEP``, ``SSS_OFFSET`` and the coefficient table when its RUN word
-is taken. The configuration registers have no reset and must be written after
-power-up. Reads return zero except for ``STATUS``.
+gains, ``FSTEP``, ``SSS_OFFSET``, ``DETECT`` and the coefficient table when
+its RUN word is taken. The configuration registers have no reset and must be
+written after power-up, except ``DETECT``, which the core reset clears. Reads
+return zero except for ``STATUS``.
 
 =============  ======  =====  ================================================================
 Address        Name    Dir    Bits
@@ -136,6 +137,8 @@ Address        Name    Dir    Bits
 0x00           GAINS   W      [3:0] Kt (timing shift), [7:4] Kf (frequency shift)
 0x01, 0x02     FSTEP   W      half spacing of trial frequencies, low byte then high byte
 0x03, 0x04     SSS     W      ``SSS_OFFSET``, 10 bits: low byte, then [1:0] of the high byte
+0x05, 0x06     DETECT  W      detection threshold, 16 bits unsigned, low byte then high byte;
+                              cleared by the core reset (release 1.3)
 0x10 + 2i,     COEF i  W      RSRP filter coefficient i (0 to 15), low byte at 0x10 + 2i,
 0x11 + 2i                     high byte at 0x11 + 2i
 0x40           RSEL    W      [7] memory (0 PSS, 1 SSS), [5:0] word address; clears the byte
@@ -147,6 +150,21 @@ Address        Name    Dir    Bits
 
 ``STATUS`` bits 0, 1, 2 and 4 are each synchronized from the core on their
 own and may be up to four ``ring_clk`` cycles old.
+
+``DETECT`` was added in release 1.3. In track mode (``CELL[18]`` = 0,
+whatever the beam's ``rsrp_valid``), a beam whose peak energy M lies below
+``DETECT`` x 2^19 keeps its timing and frequency, in its context and in its
+report, while its RSRP filter updates as usual and sets ``rsrp_valid``. M is
+the summed PSS and SSS energy that the filter takes, so the beam holds while
+M[34:19] < ``DETECT``, and at M = ``DETECT`` x 2^19 it updates. Acquire mode
+and aborted beams are not affected, and with ``DETECT`` = 0 every beam
+updates, as in release 1.2. Since M is at most 2^33, any value above 0x4000
+holds every track beam. A controller sees a hold in the report only as
+timing and frequency fields that did not move, which an update that moves
+t by less than four steps of 1/16 sample can give too. The two bytes are
+staged on their own, like ``FSTEP``, so the controller writes both before it
+sends RUN. After every core reset ``DETECT`` is zero until it is written
+again.
 
 When requests meet
 ------------------
@@ -166,8 +184,13 @@ Commands during a run                                      They wait: ``cmd_read
 Ring write to a replica during a run                       Written to the SRAM at once. A pass of the cell whose slot is
                                                            being written may see old or new words (order free); other
                                                            cells are not affected.
-Ring write to the coefficient table, gains, ``FSTEP`` or   Staged at once; used from the next RUN on. The run in progress
-``SSS_OFFSET`` during a run                                keeps the copy it took at its start.
+Ring write to the coefficient table, gains, ``FSTEP``,     Staged at once; used from the next RUN on. The run in progress
+``SSS_OFFSET`` or ``DETECT`` during a run                  keeps the copy it took at its start.
+RUN between the two byte writes of ``DETECT`` (1.3)        The run takes the bytes staged when its RUN word is taken: with
+                                                           the low byte written first, the new low byte and the old high
+                                                           byte. The next run takes both new bytes.
+Core reset after ``DETECT`` was written (1.3)              ``DETECT`` is zero after the reset, so a run whose RUN word is
+                                                           taken before a new write reaches the core updates every beam.
 Ring write and RUN at about the same time                  The order is free: the run takes the write only if it reached the
                                                            core before the RUN word was taken (40 ns after the frame's last
                                                            byte at the latest).
@@ -213,6 +236,9 @@ Ring write against a core reset             Counted in ``clk`` edges of the core
                                             last byte. The write is taken if c is e_a - 2 or earlier, or
                                             e_r + 4 or later, and dropped if c lies from e_a to e_r + 2. At
                                             c = e_a - 1 and c = e_r + 3 the order is free.
+``DETECT`` against a core reset (1.3)       ``DETECT`` takes zero with the domain's registers. A write to it
+                                            is kept only if c is e_r + 4 or later, and at c = e_r + 3 the
+                                            order is free.
 ==========================================  ==================================================================
 
 The replica staging is cleared by a core reset, so a ``RDATA`` or ``RSEL``

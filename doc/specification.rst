@@ -326,6 +326,27 @@ In acquire mode the gains are bypassed:
     t_new = clamp(16 * p_peak, 0, 2^18 - 1)
     f_new = (f + e_g_peak) mod 2^24
 
+Detection threshold
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds the register ``DETECT`` (16 bits unsigned). In track mode a
+beam whose peak energy M lies below ``DETECT`` x 2^19 keeps its loops:
+
+    t_new = t,  f_new = f         if M < DETECT * 2^19
+
+M is the summed PSS and SSS energy that the RSRP filter takes. A beam that
+has faded into noise would otherwise follow the strongest noise hypothesis of
+its passes and walk its estimate away within a few measurement gaps. The RSRP
+filter updates as usual, restarting at F_new = M when ``rsrp_valid`` is 0, and
+the update sets ``rsrp_valid``. Track mode is ``CELL[18]`` = 0 alone, so a
+beam that was just seeded holds its seeded timing and frequency too. Acquire
+mode ignores ``DETECT``, aborted beams are reported as before, and with
+``DETECT`` = 0 every beam updates. Because the threshold's low 19 bits are
+zero, the test is M[34:19] < ``DETECT``. The tracking engine makes it in its
+PREPARE state into a register of its own, and the timing and frequency
+updates take t and f where it is set. M is at most 2^33 (see Energies), so
+values above 0x4000 hold every track beam.
+
 Layer-3 RSRP filter
 ~~~~~~~~~~~~~~~~~~~
 
@@ -368,7 +389,7 @@ tracking writes the two updated words and fills the report.
 
 While a run is in progress, from the cycle after the RUN word is taken until
 the run's last report is taken, ``cmd_ready`` is low, so commands wait. The
-configuration that the run uses (gains, ``FSTEP``, ``SSS_OFFSET`` and the
+configuration that the run uses (gains, ``FSTEP``, ``SSS_OFFSET``, ``DETECT`` and the
 coefficient table) is copied from the staged registers when the RUN word is
 taken, so ring writes during a run take effect at the next run. A run whose
 list is empty ends at once with no report. At the end of every run the cell
@@ -507,8 +528,8 @@ enable is unknown.
 
 A core reset alone clears the scheduler (cell list, run, a half-received SEED),
 the capture and the snapshot-complete flag, the report slots, the energy unit,
-the replica staging (byte position, word address and memory select) and the
-groups' control state. In each group that is the pass and band state at the
+the replica staging (byte position, word address and memory select), the
+staged ``DETECT`` (release 1.3) and the groups' control state. In each group that is the pass and band state at the
 head, the derotator's valid stages, the marker chain, every lane's enable and
 done, the segment counters and enables, and the band enable. Every hand-placed
 clock gate is open in reset, so these synchronous resets reach registers
@@ -516,7 +537,9 @@ behind a stopped gate. The head mask register has no reset, since it is read
 only with a first marker, and a pass start loads it first. A
 run in progress is lost with its unsent reports; beams whose context was
 already written keep the update. The snapshot, replica and context SRAMs keep
-their contents, and so do the configuration registers, which have no reset:
+their contents, and so do the configuration registers, which have no reset,
+except ``DETECT`` (release 1.3), which the core reset clears so that a
+controller that never writes it sees release 1.2's behaviour:
 after power-up the controller writes the configuration and the replicas and
 seeds each beam before the first run. The ring crossing's acknowledge keeps
 following the ring's request, so a ring write in flight completes its
