@@ -38,3 +38,6 @@ ROUTE_LAYOUT_MAKE = $(LAYOUT_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/config_route.mk
 
 # Pictures are drawn by OpenROAD from the DEF, because the layout tool draws none.
 IMAGE_SCRIPT = QT_QPA_PLATFORM=offscreen $(call tool_path,openroad) -exit -no_init -no_splash -threads $(NUM_CORES)
+# Highlights need the viewer's selection, which only its window mode has.
+REGION_IMAGE_SCRIPT = QT_QPA_PLATFORM=offscreen $(call tool_path,openroad) -gui -exit -no_init -no_splash \
+  -threads $(NUM_CORES)

@@ -36,4 +36,4 @@ power:
 	  --cell-models $(POWER_PLATFORM)/verilog/stdcell --models $(wildcard models/*.sv) \
 	  --libs-tt $(call power_libs,TT) --libs-ss $(call power_libs,SS) --lefs $(POWER_LEFS) \
 	  --sdc constraints/biwa_ncm_func.sdc --rc $(POWER_PLATFORM)/setRC.tcl --hold-low $(POWER_HOLD_LOW) \
-	  --workloads $(POWER_WORKLOADS)
+	  --workloads $(POWER_WORKLOADS) --design $(or $(DESIGN_JSON),design.json)

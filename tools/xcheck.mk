@@ -11,7 +11,8 @@ XCHECK_NETLIST = $(or $(NETLIST),$(or $(FLOW_BUILD),build/flow)/final/biwa_ncm.v
 XCHECK_SIMULATE = tools/xcheck_sim.sh
 XCHECK_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 XCHECK_RUN = XCHECK_THREADS=$(NUM_CORES) python3 scripts/xcheck/run_xcheck.py --simulate "$(XCHECK_SIMULATE)" \
-  --cell-models $(XCHECK_CELLS) --models $(wildcard models/*.sv) --timeout-s $(XCHECK_TIMEOUT_S)
+  --cell-models $(XCHECK_CELLS) --models $(wildcard models/*.sv) --timeout-s $(XCHECK_TIMEOUT_S) \
+  --design $(or $(DESIGN_JSON),design.json)
 
 # From an all-X start, ring_late leaves the core's write register unknown until the ring reset (a
 # listed miss), so it runs from random start states of the netlist instead, where it is judged in full.
