@@ -2,8 +2,9 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 CONFIG := signoff/biwa_ncm.toml
+ECO_CONFIG := signoff/biwa_ncm_eco.toml
 
-.PHONY: help bench mutants mutant-unit-proofs mutant-unit-proofs-selftest coverage function test test-stages sincos signoff power-ratios power-ratios-selftest scan-shift-placed scan-shift-placed-selftest xcheck-placed
+.PHONY: help bench eco-bench mutants mutant-unit-proofs mutant-unit-proofs-selftest coverage function test test-stages sincos signoff power-ratios power-ratios-selftest scan-shift-placed scan-shift-placed-selftest xcheck-placed
 
 help:
 	@echo "make bench      testbench on the RTL (sign-off groups lock, design, bench)"
@@ -18,7 +19,9 @@ help:
 	@echo "make check-figures scan-shift xcheck power-ratios   the project's own checks of the final layout"
 	@echo "make loads      the segment-load check on the RTL, and loads-selftest"
 	@echo "make review-cases review-cases-selftest   the design review's directed cases, and their self-test"
-	@echo "make signoff    the level from synthesis to GDS, the sign-off run and the project's own checks"
+	@echo "make eco-bench  the patched testbench on the patched RTL of release 1.3 (groups lock, design, bench)"
+	@echo "make eco        release 1.2's layout, then the DETECT ECO on it (release 1.3)"
+	@echo "make signoff    release 1.2's layout and the ECO, the sign-off run and the project's own checks on the ECO"
 	@echo "make test       what CI runs"
 
 # Generated sine and cosine tables
@@ -28,6 +31,10 @@ sincos:
 # Testbench on the RTL
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# The patched testbench on the patched RTL, with the ECO's configuration
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
@@ -57,6 +64,7 @@ include tools/flow.mk
 include flow/stages.mk
 include flow/stages_route.mk
 include flow/stages_views.mk
+include flow/stages_eco.mk
 include tools/power.mk
 include tools/scan.mk
 include tools/xcheck.mk
@@ -67,7 +75,7 @@ include tools/mutants.mk
 # What CI runs, in order
 TEST_STAGES = function synth floorplan place equivalence early check-floorplan check-floorplan-selftest \
   scan-shift-placed scan-shift-placed-selftest xcheck-placed check-figures-selftest power-ratios-selftest \
-  loads loads-selftest review-cases review-cases-selftest pin-table-selftest mutant-unit-proofs-selftest
+  loads loads-selftest review-cases review-cases-selftest pin-table-selftest mutant-unit-proofs-selftest eco-bench
 
 test: $(TEST_STAGES)
 
@@ -123,24 +131,28 @@ pin-table-selftest:
 	python3 scripts/integration/selftest.py
 
 # ---------------------------------------------------------------------------------------------------
-# Sign-off of the level: the layout to GDS, the whole sign-off run, then the project's own checks. A
-# failed check whose key stands in signoff/pending is open, and any other fails the target.
+# Sign-off of release 1.3: release 1.2's layout to GDS, the ECO on it, the whole sign-off run on the
+# ECO's layout, then the project's own checks on it. A failed check whose key stands in signoff/pending is
+# open, and any other fails the target.
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-figures scan-shift xcheck power-ratios
+OWN_CHECKS = check-figures scan-shift xcheck power-ratios eco-frozen-except
+ECO_OVERRIDES = FLOW_BUILD=$(ECO_FLOW_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON) CONFIG=$(ECO_CONFIG) \
+  FLOORPLAN_DEF=$(FLOORPLAN_DEF)
 
-signoff: final
-	@signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D flow=$(FLOW_BUILD) $(CONFIG) --out $(SIGNOFF_OUT) | tee $(FLOW_BUILD)/signoff.log; \
+signoff: eco
+	@signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D flow=$(ECO_FLOW_BUILD) -D release=$(FLOW_BUILD) $(ECO_CONFIG) \
+	  --out $(SIGNOFF_OUT) | tee $(ECO_FLOW_BUILD)/signoff.log; \
 	status=$${PIPESTATUS[0]}; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  key=$$(echo $$check | tr - _); \
-	  if $(MAKE) --no-print-directory $$check > $(FLOW_BUILD)/$$check.log 2>&1; then \
-	    echo "PASS  $$key (own check, $(FLOW_BUILD)/$$check.log)"; \
+	  if $(MAKE) --no-print-directory $$check $(ECO_OVERRIDES) > $(ECO_FLOW_BUILD)/$$check.log 2>&1; then \
+	    echo "PASS  $$key (own check, $(ECO_FLOW_BUILD)/$$check.log)"; \
 	  elif grep -q "^$$key " signoff/pending 2>/dev/null; then \
 	    echo "OPEN  $$key (own check, listed in signoff/pending)"; \
 	  else \
-	    echo "FAIL  $$key (own check, $(FLOW_BUILD)/$$check.log)"; failed=1; \
+	    echo "FAIL  $$key (own check, $(ECO_FLOW_BUILD)/$$check.log)"; failed=1; \
 	  fi; \
 	done; \
 	test $$status -eq 0 -a $$failed -eq 0

@@ -13,10 +13,17 @@ corner_libs = $(foreach vt,LVT SLVT RVT,$(foreach part,AO_$(vt)_$(1)_nldm_211120
 VIEWS_INPUTS = $(VIEWS_ODB) $(FINAL_GDS) $(VIEWS_SIGNOFF)/layout/final.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SIGNOFF)/parasitics/$(corner).spef)
 
-.PHONY: views views-write views-check views-check-selftest
+.PHONY: views views-write views-check views-check-run views-check-selftest views-check-selftest-run
 
-views: $(FINAL_GDS)
-	$(MAKE) --no-print-directory views-write
+# The views of release 1.3 are written from the ECO's database and its sign-off run.
+views: eco
+	$(MAKE) --no-print-directory views-write $(ECO_OVERRIDES)
+
+views-check:
+	$(MAKE) --no-print-directory views-check-run $(ECO_OVERRIDES)
+
+views-check-selftest:
+	$(MAKE) --no-print-directory views-check-selftest-run $(ECO_OVERRIDES)
 
 # The views of a finished layout and sign-off run, which may lie in another build (FLOW_BUILD, VIEWS_SIGNOFF)
 views-write:
@@ -64,7 +71,7 @@ VIEWS_CHECK_ARGUMENTS = --config $(CONFIG) --flow $(FLOW_BUILD) --model-sdc $(VI
 # Each port is timed twice at each corner: behind the SDC's driving cells, and then with ramps of the
 # slews that those gave, which is the boundary that the timing model assumes. The setup of each input
 # is timed once more with the other inputs at the model's slew limits, as the model takes them.
-views-check:
+views-check-run:
 	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
 	$(MAKE) --no-print-directory views-equivalence || echo "views-check: the equivalence run failed, see $(VIEWS_EQUIV_DIR)"
 	python3 scripts/views/measure_sdc.py $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_CHECK_DIR)/driver.sdc
@@ -134,7 +141,7 @@ $(VIEWS_SDC_DIR)/%.log:
 # damages copies of the views of the last views-check run.
 VIEWS_SELFTEST_DIR ?= $(VIEWS_DIR)_selftest
 
-views-check-selftest:
+views-check-selftest-run:
 	python3 scripts/views/selftest.py --views $(VIEWS_DIR) --check-dir $(VIEWS_CHECK_DIR) --out $(VIEWS_SELFTEST_DIR) \
 	  --def $(FINAL_DEF) --config $(CONFIG) --flow $(FLOW_BUILD) --signed-netlist $(VIEWS_SIGNOFF)/layout/final.v \
 	  --signed-def $(VIEWS_SIGNOFF)/layout/final.def --equivalence $(VIEWS_EQUIV_DIR)/status \

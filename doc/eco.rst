@@ -1,0 +1,111 @@
+Biwa-NCM release 1.3 ECO
+========================
+
+Release 1.3 adds the detection threshold ``DETECT`` ("Biwa-NCM
+specification", Detection threshold) to release 1.2 as a functional ECO. The
+change came after release 1.2, so release 1.2 stays as it is: its RTL, SRAM
+models, testbench and reference model are frozen, ``make`` still builds its
+database from them, and the ECO is a script that runs on that database. The
+change itself is three patches in ``eco/``, which ``make eco-sources``
+applies to copies in ``build/eco/src``:
+
+==================  ==========================================================================
+Patch               Change
+==================  ==========================================================================
+``rtl.patch``       the staged ``DETECT`` bytes at 0x05 and 0x06, cleared by the core reset, its
+                    active copy taken at RUN, and the tracking engine's ``hold`` register
+``model.patch``     the reference model's ``DETECT`` and hold rule
+``tb.patch``        the ``DETECT`` cases, inside the existing bench runs
+==================  ==========================================================================
+
+In the RTL the hold decision is a register of its own, set in the tracking
+engine's PREPARE state from M[34:19] < ``DETECT``, so the timing and
+frequency updates of the MULTIPLY state only gain a multiplexer that takes t
+and f. Only ``u_tracking.timing_new`` and ``u_tracking.frequency_new`` among
+release 1.2's registers change their logic, and 33 flops are new: 16 staged
+and 16 active ``DETECT`` bits and ``hold``.
+
+How the ECO works
+-----------------
+
+``make eco`` builds release 1.2's database, synthesizes the patched copy
+with the release's own synthesis script and settings, and then runs two
+steps.
+
+The plan (``scripts/eco/plan.py``) reads release 1.2's synthesized netlist,
+the patched one and the netlist of the routed database. The new registers
+are those that the database lacks, and the changed ones are named in
+``flow/stages_eco.mk`` (``ECO_CHANGED_REGISTERS``), because synthesis of the
+patched copy restructures logic all over the design, so a structural compare
+of the two netlists cannot tell a changed register from a rebuilt one. The
+equivalence check of sign-off, which proves every register of the result
+equal to the patched netlist, shows that no other register changed. From
+each changed register's data input and each new flop, the plan copies the
+patched netlist's cone back to registers, macros and ports, or to a net that
+release 1.2 already has. A net counts as already there when its structure
+down to named registers is the same in both synthesized netlists and the
+routed database still has it with the same driver, which keeps 158 nets. A
+new flop takes the gated clock of the registers that share its clock net in
+the patched netlist, so it sits behind the same clock gates as its unit. Where
+synthesis gave new flops a clock gate of their own, which the staged
+``DETECT`` bytes have, the gate's enable becomes a hold multiplexer at each
+flop's data input (an ``AOI22`` with two inverters) and the flop hangs on the
+clock above that gate, the configuration unit's write gate. The plan writes
+these edits as a Tcl file of ``eco_cell``, ``eco_flop`` and ``eco_reconnect``
+lines.
+
+The ECO script (``flow/eco_detect.tcl``) then runs on release 1.2's final
+database and saves a database after each stage:
+
+==================  ==========================================================================
+Database            Stage
+==================  ==========================================================================
+``eco_1_netlist``   the plan's cells and connections; then every gate whose outputs drive
+                    nothing any more is removed, until none is left
+``eco_2_place``     each new cell starts at the mean place of the cells it connects to and is
+                    legalized with every start cell locked; inputs on buffered nets move to
+                    the nearest buffer of that net; each new flop takes the clock leaf of its
+                    nearest register on the same gate and joins the scan chain of its nearest
+                    core flop, right after it, with that flop's scan enable
+``eco_3_route``     new routes for the changed nets, incremental global and detailed routing
+``eco_4_repair``    repair of slew, capacitance, setup and hold on the extracted wires, with
+                    every start cell kept from resizing, then new routes for the nets it changed
+``eco_5_vt``        the leakage stage's rules on the new cells: RVT from 435 ps of setup slack,
+                    else RVT (SLVT also LVT) where a cell keeps 30 ps of setup slack and its hold
+``6_1_fill``        fill, then the stock flow's final report, DEF, netlist and GDS
+==================  ==========================================================================
+
+The repair keeps 25 ps of setup at SS on the flow's extraction, since the
+release aims at +19 ps at sign-off and sign-off read 1.6 ps more than the
+flow on release 1.2, and the route ECO's 13 ps of hold at FF. Start cells
+are kept from resizing so that none of them moves, and the repair instead
+buffers and sizes the new cells.
+
+Sign-off
+--------
+
+``signoff/biwa_ncm_eco.toml`` includes the locked limits, keeps release
+1.2's names and settings, and names the patched copy as its design, so the
+bench, the mutant check and ``rtl`` run on the patched RTL and ``equiv``
+compares with the patched netlist. Its ``[frozen]`` table compares the ECO's
+layout with release 1.2's final DEF and keeps the ports, pins, pin order,
+outline, placement and clock tree. The placement item counts the swept
+gates as removed start cells and the clock-tree item counts the new flops
+as added sinks, so both are listed under ``except`` by name, with their
+reason. ``scripts/eco/frozen_except.py`` writes that list from the ECO's own
+reports, and the own check ``eco-frozen-except`` fails when the committed list
+and the reports differ.
+
+The ECO's own targets bound the frozen check's figures:
+
+==================  =====  ========================================================================
+Figure              Bound  Derivation
+==================  =====  ========================================================================
+``cells_added``     448    the plan's 336 cells (269 of the cones, 34 of the hold multiplexers, 33
+                           flops) and at most one repair buffer for every three of them
+``cells_removed``   205    release 1.2's cells that only the changed registers' old data inputs
+                           read, directly or through each other (the plan counts them); cells
+                           whose nets the new cones reuse stay
+``cells_resized``   0      start cells are kept from resizing
+``cells_moved``     0      start cells are locked during legalization
+==================  =====  ========================================================================
