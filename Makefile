@@ -75,7 +75,7 @@ include tools/mutants.mk
 # What CI runs, in order
 TEST_STAGES = function synth floorplan place equivalence early check-floorplan check-floorplan-selftest \
   scan-shift-placed scan-shift-placed-selftest xcheck-placed check-figures-selftest power-ratios-selftest \
-  loads loads-selftest review-cases review-cases-selftest pin-table-selftest mutant-unit-proofs-selftest eco-bench
+  loads loads-selftest review-cases review-cases-selftest pin-table-selftest mutant-unit-proofs-selftest eco-bench eco-frozen-except-selftest
 
 test: $(TEST_STAGES)
 

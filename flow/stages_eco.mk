@@ -100,7 +100,7 @@ $(ECO_REPORTS)/route.png: $(ECO_FINAL_GDS) flow/layout_image.tcl
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(ECO_FINAL_DEF) IMAGE_FILE=$@ $(IMAGE_SCRIPT) flow/layout_image.tcl
 
 # The [frozen] except list of the ECO's configuration, written from the ECO's reports, and its check
-.PHONY: eco-frozen-except eco-frozen-except-write
+.PHONY: eco-frozen-except eco-frozen-except-write eco-frozen-except-selftest
 eco-frozen-except:
 	python3 scripts/eco/frozen_except.py --swept $(ECO_REPORTS)/eco_swept.txt --plan $(ECO_PLAN_DIR)/plan.txt \
 	  --config $(ECO_CONFIG) --check
@@ -115,3 +115,16 @@ eco-image: $(ECO_REPORTS)/eco_region.png
 $(ECO_REPORTS)/eco_region.png: $(ECO_FINAL_GDS) flow/eco_image.tcl
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(ECO_FINAL_DEF) IMAGE_CELLS=$(ECO_REPORTS)/eco_detect.txt IMAGE_FILE=$@ \
 	  $(REGION_IMAGE_SCRIPT) flow/eco_image.tcl
+
+# The except check must fail a list that lacks a swept cell, and pass the list that it writes itself
+eco-frozen-except-selftest:
+	@mkdir -p $(ECO_DIR)
+	@if python3 scripts/eco/frozen_except.py --swept tests/cases/eco/swept.txt --plan tests/cases/eco/plan.txt \
+	  --config tests/cases/eco/frozen_missing.toml --check; then \
+	  echo "The except check passed a list that lacks a swept cell"; exit 1; fi
+	@cp tests/cases/eco/frozen_missing.toml $(ECO_DIR)/frozen_selftest.toml
+	@python3 scripts/eco/frozen_except.py --swept tests/cases/eco/swept.txt --plan tests/cases/eco/plan.txt \
+	  --config $(ECO_DIR)/frozen_selftest.toml > /dev/null
+	@python3 scripts/eco/frozen_except.py --swept tests/cases/eco/swept.txt --plan tests/cases/eco/plan.txt \
+	  --config $(ECO_DIR)/frozen_selftest.toml --check
+	@echo "The except check failed the short list and passed the written one, as it must"
