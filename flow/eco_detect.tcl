@@ -158,11 +158,7 @@ proc eco_resolve {reference} {
       set net [$block findNet $first]
     }
     pin {
-      set inst [$block findInst $first]
-      if {$inst eq "NULL"} {
-        utl::error FLW 952 "The ECO refers to $first, which the database lacks."
-      }
-      set net [[$inst findITerm $second] getNet]
+      set net [[[eco_find_inst $first] findITerm $second] getNet]
     }
     port {
       set net [[$block findBTerm $first] getNet]
@@ -175,6 +171,23 @@ proc eco_resolve {reference} {
     utl::error FLW 954 "No net for the reference $reference."
   }
   return $net
+}
+
+# Instance names from the netlists, as the database holds them: bus brackets inside an escaped name
+# are escaped.
+proc eco_db_name {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
+proc eco_find_inst {name} {
+  set inst [[ord::get_db_block] findInst [eco_db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 952 "The ECO refers to $name, which the database lacks."
+  }
+  return $inst
 }
 
 proc eco_net {name} {
@@ -194,6 +207,7 @@ proc eco_flop {name master data output siblings} {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
     utl::error FLW 955 "The new flop $name is a $master, which has no scan twin here."
   }
+  set name [eco_db_name $name]
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
   [$inst findITerm D] connect [eco_resolve $data]
   [$inst findITerm QN] connect [eco_resolve $output]
@@ -203,7 +217,7 @@ proc eco_flop {name master data output siblings} {
 }
 
 proc eco_reconnect {name pin reference} {
-  set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+  set iterm [[eco_find_inst $name] findITerm $pin]
   $iterm disconnect
   $iterm connect [eco_resolve $reference]
 }
@@ -390,7 +404,7 @@ foreach name $new_flops {
   set best ""
   set best_distance 1e18
   foreach sibling [dict get $clock_siblings $name] {
-    set other [$block findInst $sibling]
+    set other [eco_find_inst $sibling]
     lassign [$other getLocation] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
     if {$distance < $best_distance} {
@@ -445,12 +459,50 @@ foreach name $new_flops {
   eco_note [format "scan: %s in chain %s after %s, %.1f um away" $name $chain [lindex $members $index] \
     [expr {$best_distance / 1000.0}]]
 }
+# Every scan flop inverts, and a chain ends in an inverter when its length is odd and in a buffer when
+# it is even, so that it passes its input unchanged. A chain that took an odd number of new flops gets an
+# inverter of its own in front of that end cell.
+set taken {}
+foreach name $new_flops {
+  dict for {chain members} $chains {
+    if {$name in $members} {
+      dict incr taken $chain
+    }
+  }
+}
+dict for {chain count} $taken {
+  if {$count % 2 == 0} {
+    continue
+  }
+  set end [$block findInst scan_out_driver_$chain]
+  if {$end eq "NULL"} {
+    utl::error FLW 957 "Chain $chain has no end cell scan_out_driver_$chain."
+  }
+  set last [eco_find_inst [lindex [dict get $chains $chain] end]]
+  set link [[$last findITerm QN] getNet]
+  if {[[$end findITerm A] getNet] ne $link} {
+    utl::error FLW 958 "The end cell of chain $chain is not driven by its last flop."
+  }
+  set parity [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] eco_scan_parity_$chain]
+  set parity_net [odb::dbNet_create $block eco_scan_parity_net_$chain]
+  [$parity findITerm A] connect $link
+  [$parity findITerm Y] connect $parity_net
+  [$end findITerm A] disconnect
+  [$end findITerm A] connect $parity_net
+  lassign [$end getLocation] ex ey
+  $parity setLocation $ex $ey
+  $parity setPlacementStatus PLACED
+  lappend new_cells [$parity getName]
+  eco_note "scan: chain $chain took $count new flops, so eco_scan_parity_$chain keeps its end's polarity"
+}
+eco_legalize $block $start_cells
+
 set stream [open $::env(ECO_CHAINS_OUT) w]
 puts $stream $chain_header
 dict for {chain members} $chains {
   set position 0
   foreach member $members {
-    puts $stream "$chain $position $member"
+    puts $stream "$chain $position [string map [list "\\" ""] $member]"
     incr position
   }
 }
