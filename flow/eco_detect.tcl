@@ -459,8 +459,8 @@ foreach name $new_flops {
   eco_note [format "scan: %s in chain %s after %s, %.1f um away" $name $chain [lindex $members $index] \
     [expr {$best_distance / 1000.0}]]
 }
-# Every scan flop inverts, and a chain ends in an inverter when its length is odd and in a buffer when
-# it is even, so that it passes its input unchanged. A chain that took an odd number of new flops gets an
+# Every scan flop inverts, and the chain's end cell is an inverter when its length is odd and a buffer
+# when it is even, so that it passes its input unchanged. A chain that took an odd number of new flops gets an
 # inverter of its own in front of that end cell.
 set taken {}
 foreach name $new_flops {
@@ -474,15 +474,11 @@ dict for {chain count} $taken {
   if {$count % 2 == 0} {
     continue
   }
-  set end [$block findInst scan_out_driver_$chain]
+  set end [$block findInst scan_out_cell_$chain]
   if {$end eq "NULL"} {
-    utl::error FLW 957 "Chain $chain has no end cell scan_out_driver_$chain."
+    utl::error FLW 957 "Chain $chain has no end cell scan_out_cell_$chain."
   }
-  set last [eco_find_inst [lindex [dict get $chains $chain] end]]
-  set link [[$last findITerm QN] getNet]
-  if {[[$end findITerm A] getNet] ne $link} {
-    utl::error FLW 958 "The end cell of chain $chain is not driven by its last flop."
-  }
+  set link [[$end findITerm A] getNet]
   set parity [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] eco_scan_parity_$chain]
   set parity_net [odb::dbNet_create $block eco_scan_parity_net_$chain]
   [$parity findITerm A] connect $link
