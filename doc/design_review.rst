@@ -396,3 +396,97 @@ free, because the timer passes no edge through an ICG whose enable or test
 pin is held at 1, and shift hold would then not be repaired. The ASAP7 scan
 flop has only QN, so chains invert at every stage, which the stitching and
 the shift simulation allow for.
+
+Review of the detection threshold
+---------------------------------
+
+The detection threshold of release 1.3 ("Biwa-NCM specification", Detection
+threshold) changes the interface, so before any ECO work the change as
+specified had a review of its own, from the specification, the interface
+and the change alone, without the RTL. Cases were worked through it step by
+step across resets, ring writes, runs and aborts, acquire and track modes,
+and the report and context words, with the arithmetic recomputed. These came
+out as specified: ``DETECT`` = 0 gives release 1.2's behaviour, a write
+during a run takes effect at the next run, a ring reset alone leaves
+``DETECT`` as it was, and the compare is exact at the threshold and one unit
+of 2^19 below it, since M < ``DETECT`` x 2^19 is M[34:19] < ``DETECT`` and
+both fit in 35 bits. The faults found are below. The bench cases are those
+of the patched bench (``eco/tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The core reset clears ``DETECT``, while the reset rules said that the
+       configuration registers have no reset. After a mid-run reset, a
+       controller that sends CELL and RUN as soon as ``cmd_ready`` rises has
+       its RUN taken before any rewrite can reach the core, so the first run
+       after every core reset tracks weak beams away, and a read of
+       ``DETECT`` returns zero.
+     - high
+     - The change asks for the clear, so it stays. The interface now gives
+       the outcome in its reset table (``DETECT`` takes zero with the
+       domain's registers, a write is kept only from c = e_r + 4) and says
+       that the controller writes ``DETECT`` again after every core reset,
+       before its next RUN. Reads stay at zero, as the change specifies for
+       every register but ``STATUS``.
+     - ``test=core_reset``: ``DETECT`` = 0xFFFF before a mid-run reset, CELL
+       at e_r + 4 and RUN at e_r + 5, every track beam updates; a rewrite
+       after that RUN is used by the next run. The check fails on the RTL
+       without the clear.
+   * - D2
+     - A RUN taken between the two byte writes takes a mixed value: from
+       0x0100 to 0x00FF with the low byte first, the run uses 0x01FF and
+       holds a beam that both the old and the new value update.
+     - medium
+     - The bytes stay independent, as for ``FSTEP``, because the change
+       asks for ``DETECT`` to be written like the other registers. The
+       interface states the outcome (the bytes staged when the RUN word is
+       taken) and that the controller writes both bytes before RUN.
+     - ``test=ring_config``: low byte 0xFF over 0x0200 before RUN, so the run
+       uses 0x02FF, with one beam held and one updated, against both whole
+       values; the next run uses 0x05FF.
+   * - D3
+     - A hold cannot always be told from an update at the report port: with
+       a seeded t = 1601 and an update to 1600, both report t[17:2] = 400,
+       while the contexts differ.
+     - medium
+     - No held flag, because the change fixes the report format and every
+       bit of the report is in use. The interface says that a hold shows
+       only as timing and frequency fields that did not move.
+     - The bench picks beams whose held and updated reports differ, and a
+       run fails where they would be equal (``test=alternate``,
+       ``test=edges``). Held contexts are checked through the next run.
+   * - D4
+     - M is at most 2^33, so every value above 0x4000 holds every track
+       beam, and the steps at the low end are coarse.
+     - low
+     - The scaling of 2^19 stays, as the change specifies. The interface
+       and the specification state that values above 0x4000 hold every
+       track beam.
+     - Text only. No run has a track beam under a value above 0x4000 (an
+       open item of the bench, doc/verification.rst).
+   * - D5
+     - The filter restarts on acquire or on ``rsrp_valid`` = 0, and an
+       implementation that took the same term for the hold rule would update
+       a track beam that was just seeded.
+     - low
+     - The specification and the interface tie the rule to ``CELL[18]`` = 0
+       alone. The RTL sets ``hold`` from the acquire bit only.
+     - ``test=alternate`` (beam 12) and ``test=edges`` (beam 17): a seeded
+       track beam under the threshold keeps its seeded timing and frequency
+       and restarts its filter at M.
+   * - D6
+     - The change did not list the sentences that it contradicts.
+     - low
+     - The interface's register paragraph and table, its "When requests
+       meet" table and its reset table, and the specification's run
+       configuration, core-reset list and power-up paragraph now name
+       ``DETECT``.
+     - Text only.
