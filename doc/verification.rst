@@ -109,6 +109,53 @@ on the synthesized and the final netlist from three random starts and from all
 ones, was not run on this bench. The power script runs ``workload``, ``idle``
 and ``partial`` on the final netlist.
 
+Release 1.3 bench
+-----------------
+
+The bench of release 1.3 is the locked bench with ``eco/tb.patch``, and the
+model gains the hold rule with ``eco/model.patch``. The patches apply to
+copies in ``build/eco/src``, and the bench runs there on the patched RTL
+(``make eco-bench``, in CI). The twelve runs stay, so the ``DETECT`` cases
+went into existing runs:
+
+=============================================  ===================================================
+Case                                           Run
+=============================================  ===================================================
+``DETECT`` never written, every check as       ``workload``, ``idle``, ``partial``, ``peak_offsets``,
+in release 1.2                                 ``backpressure``, ``power_up``, ``abort``,
+                                               ``commands``, untouched; the first three give the
+                                               same figures and windows as before
+a threshold between two beams of one run       ``alternate``: at 900, beams at 1151 and 962 units
+                                               of 2^19 update, beams at 846 and 779 hold, and the
+                                               next run starts from the held contexts
+M exactly at the threshold, and one unit       ``edges``: constant sample blocks against replicas
+below                                          with every bit set give M = 2^18 (I^2 + Q^2), so
+                                               1089 and 1088 units; at 1089 the first updates and
+                                               the second holds, and at 1088 both update
+acquire mode with a threshold set              ``alternate`` (792 units under 900), ``core_reset``
+                                               (under 0xFFFF)
+a write during a run                           ``ring_config``: takes effect at the next run
+a run between the two byte writes              ``ring_config``: 0x02FF between 0x0200 and 0x05FF
+core reset in mid-run, then a run at the       ``core_reset``: CELL at e_r + 4, RUN at e_r + 5,
+first cycle allowed                            every track beam updates
+a seeded track beam under the threshold        ``alternate`` (beam 12), ``edges`` (beam 17)
+=============================================  ===================================================
+
+Every hold and update is checked in its report against the model, and a run
+fails where the held and the updated report of a beam would be equal, so no
+case passes by the report's truncated timing. Held contexts are checked
+through the next run that reads them. On release 1.2's RTL the patched bench
+fails ``alternate``, ``edges`` and ``ring_config``. ``core_reset`` passes
+there, since release 1.2 never holds, and fails on a copy of the release 1.3
+RTL without the clear of ``DETECT`` in reset. The locked bench still passes
+on the frozen RTL (``make bench``). The runs took 32.6 s together against
+30.7 s for the locked bench, on a loaded machine (simulated time 551 against
+517 us).
+
+Not covered by a run: a ring reset alone leaving ``DETECT`` as it was, an
+abort under the hold rule, a ``DETECT`` write that races a RUN word, and a
+track beam under a value above 0x4000.
+
 Order-free cases
 ----------------
 
