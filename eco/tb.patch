@@ -272,7 +272,7 @@
      expect_status(8'h02, 8'hFF, "after the resets");
    endtask
  
-@@ -1479,6 +1639,49 @@
+@@ -1479,6 +1639,50 @@
      run_cells(cells, 20000);
      expect_reports(4, "ring_config, run after the replica words");
      race_config_write();
@@ -281,7 +281,8 @@
 +
 +  // DETECT's low byte reaches the core before a RUN and its high byte during the run, so that run takes the new
 +  // low byte with the old high byte and the next run takes both. Beam 0 sees only its PSS at the SSS offset of
-+  // 552, so its energy lies well below beam 20's.
++  // 552, so its energy lies well below beam 20's. Both cells use coefficients that this test writes, because the
++  // configuration registers have no reset.
 +  task automatic detect_bytes();
 +    bit [31:0] cells [$];
 +    config_t alternative;
@@ -294,7 +295,7 @@
 +    seed_words(cells, 0, 18'(16 * (1000 + 7) + 3), 24'h000100);
 +    seed_words(cells, 20, 18'(16 * (11000 - 6) + 9), 24'h0A0000);
 +    cells.push_back(cell_word(0, 4'b0001, 0, 16, 2, 2));
-+    cells.push_back(cell_word(5, 4'b0001, 0, 16, 2, 0));
++    cells.push_back(cell_word(5, 4'b0001, 0, 16, 2, 15));
 +    cells.push_back(run_word());
 +    send_words(cells);
 +    ring_write(REG_DETECT_HIGH, 8'h05);
@@ -311,7 +312,7 @@
 +
 +    cells.delete();
 +    cells.push_back(cell_word(0, 4'b0001, 0, 16, 2, 2));
-+    cells.push_back(cell_word(5, 4'b0001, 0, 16, 2, 0));
++    cells.push_back(cell_word(5, 4'b0001, 0, 16, 2, 15));
 +    run_cells(cells, 20000);
 +    expect_reports(2, "ring_config, run after the DETECT bytes");
 +    expect_holds(16'b11, "ring_config, run after the DETECT bytes");
@@ -322,7 +323,7 @@
    endtask
  
    // Order-free cases
-@@ -1617,6 +1820,14 @@
+@@ -1617,6 +1821,14 @@
      seed_words(seeds, 8, 18'(16 * 16383), 24'h000000);
      seed_words(seeds, 9, 18'(16 * 8000), 24'h000000);
  
@@ -337,7 +338,7 @@
      // Capture with gaps, a dfe_first without dfe_valid in them and samples past the end
      power_up();
      fork
-@@ -1658,6 +1869,45 @@
+@@ -1658,6 +1870,45 @@
      cells.push_back(cell_word(2, 4'b0011, 1, 200, 2, 2));
      run_cells(cells, 60000);
      expect_reports(6, "edges, second run");
@@ -383,7 +384,7 @@
    endtask
  
    // dfe_first in mid-run, then a RUN during a capture
-@@ -1986,6 +2236,10 @@
+@@ -1986,6 +2237,10 @@
      beams_old_word = 0;
      beams_new_word = 0;
      beams_either_word = 0;
