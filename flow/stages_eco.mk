@@ -128,3 +128,13 @@ eco-frozen-except-selftest:
 	@python3 scripts/eco/frozen_except.py --swept tests/cases/eco/swept.txt --plan tests/cases/eco/plan.txt \
 	  --config $(ECO_DIR)/frozen_selftest.toml --check
 	@echo "The except check failed the short list and passed the written one, as it must"
+
+# Mutants of the DETECT change, each of which the release 1.3 bench must fail. The unmutated copy runs
+# first and must pass.
+ECO_MUTANT_JOBS ?= 3
+ECO_MUTANT_LIMIT_S ?= 1800
+ECO_MUTANTS ?=
+.PHONY: eco-mutants
+eco-mutants: $(ECO_DESIGN_JSON)
+	python3 scripts/eco/mutants.py --source $(ECO_SOURCES) --cases tests/cases/eco_mutants --out $(ECO_DIR)/mutants \
+	  --jobs $(ECO_MUTANT_JOBS) --limit-s $(ECO_MUTANT_LIMIT_S) $(ECO_MUTANTS)
