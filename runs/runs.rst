@@ -38,6 +38,7 @@ r25    leakage stage on the r23 layout     40     sign-off     +29.8      0     
 r26    16-bit inferred gates (dropped)     40     routed       +26.6      0            +14.1 FF  0         0 markers    15,122
 r27    unit clock gates, leakage stage     40     routed       +27.3      0            +14.0 FF  0         0 markers    14,959
 r28    release 1.2, record and release     40     sign-off     +31.6      0            +13.8 FF  0         0 judged     14,959
+r29    DETECT ECO on the r28 database      40     ECO          +28.8      0            +15.3 FF  .         0 markers    14,987
 =====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
 
 .. [1] A trial global route outside the flow, with three extra iterations.
@@ -52,7 +53,9 @@ runs only the mutant check, at patience 10, and r24 again at patience 3.
 r25's row is sign-off's slack check alone on the r23 layout after the
 leakage stage; r26 and r27 are the flow's own final report, where the
 worst setup path of r27 is a ``scan_en`` path that sign-off holds low in
-``func``. The r28 row is sign-off's.
+``func``. The r28 row is sign-off's. r29 is the flow's own final report
+after the ECO of release 1.3 on release 1.2's routed database, which has no
+global-route overflow figure of its own.
 ``signoff.csv`` is written by the sign-off command's ``--record``, with the
 figures of the last recorded whole run.
 
@@ -64,4 +67,4 @@ Records: ``r01_first_synthesis.rst``, ``r03_placement_n32.rst`` (with r02),
 ``r18_group_bands.rst``, ``r19_segment_gates.rst``, ``r20_release_layout.rst``,
 ``r21_clock_tree_census.rst``, ``r22_mutant_proof_limit.rst``, ``r23_release_1_1.rst``,
 ``r24_mutant_check_again.rst``, ``r25_leakage_recovery.rst``, ``r26_inferred_gate_size.rst``,
-``r27_unit_gates.rst``, ``r28_release_1_2.rst``.
+``r27_unit_gates.rst``, ``r28_release_1_2.rst``, ``r29_eco_detect.rst``.
