@@ -108,4 +108,7 @@ Figure              Bound  Derivation
                            whose nets the new cones reuse stay
 ``cells_resized``   0      start cells are kept from resizing
 ``cells_moved``     0      start cells are locked during legalization
+``nets_rerouted``   1,121  the 798 nets that the plan names, the scan, scan-enable and clock nets
+                           of the 33 new flops (at most 99), and two nets for each of the 112
+                           repair buffers that the bound of added cells allows
 ==================  =====  ========================================================================

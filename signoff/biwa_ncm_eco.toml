@@ -103,6 +103,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Rerouted: the 798 nets that the plan names, the scan, scan-enable and clock nets of the 33 new flops
+# (at most 99), and two nets for each of the 112 repair buffers that the added bound allows
+[[goal]]
+figure = "nets_rerouted"
+max = 1121
+
 # Release 1.2's final layout is frozen but for the ECO's cells and wires.
 [frozen]
 start = "$release/final/biwa_ncm.def"
