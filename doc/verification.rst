@@ -137,7 +137,8 @@ acquire mode with a threshold set              ``alternate`` (792 units under 90
 a write during a run                           ``ring_config``: takes effect at the next run
 a run between the two byte writes              ``ring_config``: 0x02FF between 0x0200 and 0x05FF
 core reset in mid-run, then a run at the       ``core_reset``: CELL at e_r + 4, RUN at e_r + 5,
-first cycle allowed                            every track beam updates
+first cycle allowed                            every track beam updates; the run uses every lane
+                                               and all four frequencies
 a seeded track beam under the threshold        ``alternate`` (beam 12), ``edges`` (beam 17)
 =============================================  ===================================================
 
@@ -155,6 +156,40 @@ on the frozen RTL (``make bench``). The runs took 32.6 s together against
 Not covered by a run: a ring reset alone leaving ``DETECT`` as it was, an
 abort under the hold rule, a ``DETECT`` write that races a RUN word, and a
 track beam under a value above 0x4000.
+
+Mutants of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's draw covers the whole patched RTL, and few of its
+mutants fall in the changed lines. ``make eco-mutants`` therefore runs the
+release 1.3 bench on eight mutants written against the change itself
+(``tests/cases/eco_mutants``). Each is a patch of the patched copy; it is
+caught when the bench fails while the design check passes, and the
+unmutated copy must pass first. On commit 74835c6 (the release commit, bench
+with the coefficient fix of the ``ring_config`` case) all eight were caught:
+
+==========================  ===================================================  ======================================
+Mutant                      Change                                               Caught by
+==========================  ===================================================  ======================================
+``active_every_cycle``      the active ``DETECT`` follows the staged one in      ``core_reset``, ``ring_config``
+                            every cycle, not only when RUN is taken
+``byte_addresses_swapped``  the low and high bytes at 0x06 and 0x05              ``alternate``, ``ring_config``,
+                                                                                 ``edges``
+``compare_at_threshold``    hold also at M = ``DETECT`` x 2^19                   ``ring_config``, ``edges``
+``compare_shifted_bits``    M[33:18] compared in place of M[34:19]               ``alternate``, ``ring_config``,
+                                                                                 ``edges``
+``hold_frequency_only``     timing updates under the hold                        ``alternate``, ``ring_config``,
+                                                                                 ``edges``
+``hold_timing_only``        frequency updates under the hold                     ``alternate``, ``ring_config``
+``hold_in_acquire``         the hold also in acquire mode                        ``alternate``, ``core_reset``
+``reset_clear_dropped``     the core reset no longer clears the staged bytes     ``core_reset``, ``power_up``
+==========================  ===================================================  ======================================
+
+A plain form of ``hold_in_acquire``, with the acquire term dropped from the
+hold register alone, changes no port, because the update tests acquire mode
+before the hold; the patch therefore also tests the hold first, which is the
+fault that the case stands for. Each mutant took about five minutes of bench build and 33
+to 37 s of simulation.
 
 Order-free cases
 ----------------
@@ -434,6 +469,52 @@ not enabled, so only power changes. The segment-load check above catches it.
 None of the four changes a port in any run, so the draw stays one short of
 its bar until a mutant that the bench can see is drawn, or the sign-off
 command's own proof decides one of them (signoff/pending gives the item).
+
+The draw of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's configuration names the patched copy as its design, so the mutant
+check draws from the patched RTL. The draw is made from each expression's
+own text, and the patch changed the text of the configuration and tracking
+units, so the draw is not release 1.2's. On commit 74835c6, in the record
+run of release 1.3, it caught 24 of 30 (3 others proved equivalent, 1 set
+aside) and 18 of 20 in control logic. No mutant fell in the changed lines.
+The survivors were release 1.2's five (``used_2``, ``live_3``,
+``replica_q_4``, ``segment_busy`` and the RSRP clamp, each answered above),
+the control draw's ``last`` reset in a lane and ``best_energy_5``, and one
+new one:
+
+    survivor 20 (all): bit 2 of a constant inverted in 'memwr_v2', in the
+    logic of g_group[1].u_group.segment_drain (Yosys's $memwr_v2, pin ADDR,
+    bit 2 of 3)
+
+In the check's mutated netlist the inverted bit belongs to the reset write
+of segment 2's drain counter in group 1: with the mutant on, the reset
+clears entry 6 of the five-entry counter array instead of entry 2, so the
+core reset leaves segment 2's counter as it was, while its enable still
+clears. That can be seen at a port. During a pass that reaches lane 16 the
+counter sits at its reload value (SPAN = 25), and a counter loads only when
+its next value differs from its present one. If the reset comes while a
+pass holds it there, the next pass that reaches segment 2 asks for the same
+value, so the counter never loads and the enable stays low: segment 2 stays
+stopped for the whole pass, its first lane drops the window markers, and
+lanes 16 to 39 of group 1 return no sums. The ``core_reset`` run resets the
+core in mid-run during an acquire run with W = 80 and F = 4, but the run
+that follows its reset used W = 16 and F = 2, so no segment beyond the
+second ran before the counter had counted down. The patched bench now makes
+that run use every lane and all four frequencies (W = 40, F = 4), which is
+still the case that the change asks for (a run in the first cycle that the
+reset rules allow, every beam updating). Rebuilt against the check's
+mutated netlist, the ``core_reset`` run then fails with mutant 20 on, in
+the frequency of beam 5, whose peak lies in group 1, and passes with no
+mutant on::
+
+    BENCH FAIL: core_reset, run right after the reset, beam 5 must update:
+    expected beam 5 aborted 0 timing 5131 frequency 0f39 exponent 10 mantissa 8a190,
+    seen beam 5 aborted 0 timing 5131 frequency 0f4b exponent 10 mantissa 86ec8
+
+The figure of the draw on the bench with this case is that of the runs of
+the release commit (README, Targets and results).
 
 Unit proofs
 ~~~~~~~~~~~

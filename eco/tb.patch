@@ -194,7 +194,7 @@
    endtask
  
    // Reports held back, then taken at random
-@@ -1151,32 +1278,62 @@
+@@ -1151,32 +1278,64 @@
    task automatic test_core_reset();
      bit [31:0] seeds [$];
      bit [31:0] words [$];
@@ -220,7 +220,9 @@
 +    ring_settle();
 +
 +    // Reset during a run, a replica byte in flight on the ring. A track run of cell 1 is offered from the reset's
-+    // entry on, so its CELL word is taken at e_r + 4 and its RUN word at e_r + 5.
++    // entry on, so its CELL word is taken at e_r + 4 and its RUN word at e_r + 5. It uses every lane and frequency,
++    // so every segment of every group must start the run from its reset state, although the acquire run's passes
++    // were reloading the segment counters when the reset came.
      words.push_back(cell_word(0, 4'b1111, 1, 2 * LANES, 4, 0));
      words.push_back(run_word());
      send_words(words);
@@ -228,7 +230,7 @@
        @(negedge clk);
 +    expect_holds(16'b0, "core_reset, acquire run with DETECT set");
      frame_before = last_frame_edge;
-+    first_words.push_back(cell_word(1, 4'b1111, 0, 16, 2, 1));
++    first_words.push_back(cell_word(1, 4'b1111, 0, LANES, 4, 1));
 +    first_words.push_back(run_word());
      fork
        ring_frame(8'h00, {1'b0, REG_RDATA}, 8'h5A, 0, ring_frame_cycles - 4);
@@ -262,7 +264,7 @@
      reports_before = reports_taken;
  
      // Staging starts at PSS word 0 after the reset, so the slot 0 bytes need no RSEL
-@@ -1242,6 +1399,9 @@
+@@ -1242,6 +1401,9 @@
      wait_run_end(40000);
      wait_cycles(12);
      expect_reports(4, "core_reset, run after the resets");
@@ -272,7 +274,7 @@
      expect_status(8'h02, 8'hFF, "after the resets");
    endtask
  
-@@ -1479,6 +1639,50 @@
+@@ -1479,6 +1641,50 @@
      run_cells(cells, 20000);
      expect_reports(4, "ring_config, run after the replica words");
      race_config_write();
@@ -323,7 +325,7 @@
    endtask
  
    // Order-free cases
-@@ -1617,6 +1821,14 @@
+@@ -1617,6 +1823,14 @@
      seed_words(seeds, 8, 18'(16 * 16383), 24'h000000);
      seed_words(seeds, 9, 18'(16 * 8000), 24'h000000);
  
@@ -338,7 +340,7 @@
      // Capture with gaps, a dfe_first without dfe_valid in them and samples past the end
      power_up();
      fork
-@@ -1658,6 +1870,45 @@
+@@ -1658,6 +1872,45 @@
      cells.push_back(cell_word(2, 4'b0011, 1, 200, 2, 2));
      run_cells(cells, 60000);
      expect_reports(6, "edges, second run");
@@ -384,7 +386,7 @@
    endtask
  
    // dfe_first in mid-run, then a RUN during a capture
-@@ -1986,6 +2237,10 @@
+@@ -1986,6 +2239,10 @@
      beams_old_word = 0;
      beams_new_word = 0;
      beams_either_word = 0;
