@@ -165,8 +165,10 @@ mutants fall in the changed lines. ``make eco-mutants`` therefore runs the
 release 1.3 bench on eight mutants written against the change itself
 (``tests/cases/eco_mutants``). Each is a patch of the patched copy; it is
 caught when the bench fails while the design check passes, and the
-unmutated copy must pass first. On commit 74835c6 (the release commit, bench
-with the coefficient fix of the ``ring_config`` case) all eight were caught:
+unmutated copy must pass first. On commit 74835c6 (the bench with the
+coefficient fix of the ``ring_config`` case, before the ``core_reset`` run
+was widened) all eight were caught, and on the release commit 1f37f0f all
+eight were caught again by the same runs:
 
 ==========================  ===================================================  ======================================
 Mutant                      Change                                               Caught by
@@ -188,8 +190,10 @@ Mutant                      Change                                              
 A plain form of ``hold_in_acquire``, with the acquire term dropped from the
 hold register alone, changes no port, because the update tests acquire mode
 before the hold; the patch therefore also tests the hold first, which is the
-fault that the case stands for. Each mutant took about five minutes of bench build and 33
-to 37 s of simulation.
+fault that the case stands for. On 74835c6 each mutant took about five
+minutes of bench build and 33 to 37 s of simulation; on 1f37f0f, at three
+jobs beside the layout and sign-off of run r31, 96 to 121 s, of which 10 to
+12 s were simulation.
 
 Order-free cases
 ----------------
