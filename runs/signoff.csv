@@ -6,16 +6,16 @@ biwa_ncm,bench_idle_to_ns,20573
 biwa_ncm,bench_partial_from_ns,24961
 biwa_ncm,bench_partial_to_ns,41335
 biwa_ncm,bench_pass_cycles,590
-biwa_ncm,cell_area_um2,14959.2
+biwa_ncm,cell_area_um2,14987.2
 biwa_ncm,core_area_um2,51448.4
 biwa_ncm,die_area_um2,53454.7
 biwa_ncm,excepted_endpoints,100
 biwa_ncm,exceptions,20
-biwa_ncm,hold_slack_ns,0.013822
+biwa_ncm,hold_slack_ns,0.014812
 biwa_ncm,max_delays_ns,10.941
 biwa_ncm,period_ns,0.941
-biwa_ncm,power_mw,72.9028
+biwa_ncm,power_mw,72.9089
 biwa_ncm,setup_slack_ns,0.031587
-biwa_ncm,synth_cells,78992
-biwa_ncm,timed_endpoints,81420
-biwa_ncm,wire_length_um,580682
+biwa_ncm,synth_cells,79178
+biwa_ncm,timed_endpoints,81552
+biwa_ncm,wire_length_um,584063
