@@ -9,140 +9,145 @@ updates the beam's timing, frequency and layer-3 filtered RSRP and sends a
 64-bit report. It is one flat hard macro in ASAP7 at 1.0625 GHz (941 ps at
 SS, 0.63 V, 100 C) with seven SRAMs.
 
-<img src="runs/pictures/r28_routed_release.png" width="420" alt="routed layout of release 1.2 (run r28)">
+<img src="runs/pictures/r30_routed_release.png" width="420" alt="routed layout of release 1.3 (run r30)">
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 18fc474. It recovers power on release 1.1's design
-without changing its frame: the bench and the reference model, which are
-now locked, the limits, the outline, the SRAMs, N = 40, the pins and the
-scan plan all stay. Two changes do the work:
+Release 1.3 is commit 1f37f0f. It adds the detection threshold `DETECT`
+(ring addresses 0x05 and 0x06), which holds a track beam's timing and
+frequency when its peak energy lies below `DETECT` x 2^19, so that a beam
+that fades into noise no longer walks its estimate away ("Biwa-NCM
+specification", Detection threshold). The change came after release 1.2 and
+is made as an ECO on release 1.2's routed database
+([doc/eco.rst](doc/eco.rst)):
 
-- a leakage stage after the route ECO (`flow/leakage.tcl`) moves every cell
-  that its paths do not need from LVT or SLVT to RVT, keeping 30 ps of setup
-  slack at SS and the ECO's hold margin, and leaves the clock tree and the
-  clock gates LVT;
-- four clock gates in the RTL sit above the gates that synthesis infers for
-  the configuration, capture, energy and tracking units, which idle through
-  most of every workload, and take those gates off the clock trunk.
+- release 1.2's RTL, SRAM models, bench and model are frozen, and `make`
+  still builds its database from them, byte for byte as in run r28;
+- the RTL, model and bench changes are patches in `eco/`, which make applies
+  to copies in the build folder;
+- `flow/eco_detect.tcl` brings the patched registers' cones into release
+  1.2's final database, sweeps the dead gates, places, clocks, chains, routes,
+  repairs and sets the threshold voltage of the new cells, and fills;
+- `signoff/biwa_ncm_eco.toml` signs the ECO's layout off with the same limits,
+  a `[frozen]` table against release 1.2's final layout and its own targets.
 
-The commits after 18fc474 add only its run record, the record of figures
-that its run wrote (`runs/signoff.csv`), its figures and layout in the
-documents and this file, and a fix of the views check's library list
-(commit 0094e9a). The release holds the RTL and its testbench, the constraints of both
-modes, the flow that builds the layout to GDS with its ECO and leakage
-stages, the sign-off configuration, the project's own checks, and `make
-views`, which writes the hand-off views (GDS, abstract LEF, Liberty at SS,
-TT and FF, the final netlist, SPEF and the SDC of both modes) and holds them
-to the layout of the sign-off run. The chip team's integration notes are in
+Commit 74835c6 was the first candidate; its record run (r30) passed every
+check but the mutant check and found a survivor that the bench could show,
+so 1f37f0f widens one bench run and restates the pending row (runs/r30).
+The commits after 1f37f0f change documents only: its run records, the
+record of figures that its run wrote (`runs/signoff.csv`), its figures in
+the documents and this file, the pin table's header line and one sentence
+of the integration notes. The chip team's integration notes are in
 [doc/integration.rst](doc/integration.rst) and the power report in
 [doc/power.rst](doc/power.rst). The specification is in
 [doc/specification.rst](doc/specification.rst), the ports, registers,
 commands and reports in [doc/interface.rst](doc/interface.rst), the reviews
-in [doc/design_review.rst](doc/design_review.rst) and the verification in
+in [doc/design_review.rst](doc/design_review.rst) (the review of the change
+is D1 to D6) and the verification in
 [doc/verification.rst](doc/verification.rst).
 
-**Release 1.2 is not signed off.** In a clean checkout of 18fc474 (run r28),
-`make signoff SIGNOFF_FLAGS=--record` ended SIGNOFF OPEN with 27 checks
-passed, and the release run that followed,
-`make signoff SIGNOFF_FLAGS=--release`, ended
+**Verdict: release 1.3 is not signed off.** From a clean checkout of
+1f37f0f in the project's folder, with an empty HOME and an empty build
+folder (run r31, [runs/r31_release_1_3.rst](runs/r31_release_1_3.rst)):
 
-    FAIL  mutants      1 of 2 items passed, 2925 s
-            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
-    PASS  record       22 of 22 items passed, 0 s
-    SIGNOFF FAIL biwa_ncm (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+- `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.2's final DEF
+  byte for byte (as in r28), ran the ECO and ended `SIGNOFF OPEN biwa_ncm
+  (not signed off): 28 passed; open: mutants`, with `frozen` 7 of 7, the
+  ECO's goals 7 of 7 and all five own checks passing;
+- `make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF FAIL biwa_ncm (not
+  signed off): 29 passed; failed: mutants`, with `PASS record 22 of 22`:
+  the mutant check catches 25 of 30 against its bar of 26, and an open item
+  fails a release run;
+- `make views views-check` passed 23 of 23 items, and the check's self-test
+  5 of 5; `make pin-table-check` first failed on the table's header line,
+  which named release 1.2's layout, and passed once the table was written
+  again from r31's layout (the rows were unchanged).
 
-The mutant check is the only line that failed, as in release 1.1. It
-catches 25 of 30 drawn mutants against its bar of 26, with the same draw and
-the same five survivors, and stands in `signoff/pending`. Its proofs end
-after about a minute, as its help now states, so the row no longer starts
-with `tool:` (run r24). The five survivors change only power or an
-unreachable clamp (doc/verification.rst, Mutants). Every own check passed in
-both runs, the power check at TT and at SS. `make views-check` passed 21 of
-23 items on the views of the release run. Its equivalence item first failed
-because its library list lacked the RVT cells, and passed once the list
-took them (commit 0094e9a, after the release). The SS and FF timing models
-miss their tolerance on one clock-to-output arc, the late rise of
-`scan_out[2]`, by 0.04 and 0.09 ps; its port buffer is one of the cells that
-the leakage stage moved to RVT, and the cause of the excess was not found.
-The release bars were last passed on the r15 layout (run r16).
+CI passed on 1f37f0f (21 of 21 stages, clean clone, empty HOME).
 
-Figures below come from run r28 (commit 18fc474) unless a row names
-another run. Release 1.1's figures (run r23, commit ba0a15c) stand beside
+Figures below come from run r31 (commit 1f37f0f) unless a row names
+another run. Release 1.2's figures (run r28, commit 18fc474) stand beside
 them where they changed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | sign-off setup slack +31.6 ps at SS (1.1: +80.9 ps; release aim at least +19 ps) | r28 |
-| hold, 8 ps uncertainty, SS and FF | met | sign-off hold slack +13.8 ps at FF, +38.1 ps at SS, in both modes (1.1: +11.0, +35.9) | r28 |
-| pass cycles (one pass, N x 4 window) | at most 600 | 590 | r28, bench `workload` |
-| size | about 50,000 cells, N from 24 to 40 | 78,992 synthesized at N = 40; 87,836 routed | r28 |
-| utilization, cells and macros over the core | 56% at the start | 56.27% at the floorplan, 58.52% routed | r28 |
-| outline | rectangle 1.4:1, fixed at freeze | die 272.70 x 196.02 um = 53,454.7 um2 (goal at most 53,455), core 268.38 x 191.70 um | r28 |
-| idle power | at most 15% of full load | 6.1% at TT, 9.2% at SS (1.1: 8.8%, 15.0%; release aim at most 12.0% at SS) | r28, doc/power.rst |
-| partial-load power | at most 40% of full load | 34.2% at TT, 36.5% at SS (1.1: 37.1%, 41.5%; release aim at most 38.0% at SS) | r28, doc/power.rst |
-| full-load standard-cell power | . | 35.68 mW at TT, 28.97 mW at SS (1.1: 37.86, 32.69) | r28, doc/power.rst |
-| standard-cell leakage at SS, full load, idle, partial | . | 0.57, 0.99, 0.89 mW (1.1: 1.71, 2.44, 2.24; aim at most half) | r28, doc/power.rst |
-| flops behind clock gates | at least 90% | 99.03% of 18,848 | r28 |
-| SLVT share | at most 28% of cells | 5.33% of 87,836 cells (1.1: 12.42%); 78.8% RVT | r28 |
-| signal layers | M2 to M7 | routed on M2 to M7, 0 router markers, 0 global-route overflow | r28 |
-| static IR drop | 3% per rail | 0.69% on VDD, 0.85% on VSS (an estimate, from the specification's macro figures) | r28 |
-| scan | eight chains, ring registers alone in chain 7 | chains 0 to 6 of 2,684 to 2,685 flops, chain 7 of 49; scan shift through all eight passes | r28 |
-| modes and corners | `func` and `shift` at SS, TT, FF | every timing, electrical and clock check passes in both modes at all three corners | r28 |
-| DRC, LVS | kit deck clean | sign-off drc and lvs pass; the kit has no LVS deck, and drc judges only the rules that stock blocks keep | r28 |
-| bench run time | the twelve runs within 40 s together | 32.9 s inside the record run and 35.9 s inside the release run, which ran beside the other checks (the bench is release 1.1's, 30.6 s on an idle machine) | r28 |
-| mutants | 26 of 30, 14 of 20 in control | **25 of 30** (open), 17 of 20 in control | r28 |
-| coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | r28 |
-| hand-off views | GDS, LEF, Liberty SS, TT and FF, netlist, SDC | written by `make views`; `make views-check`: 21 of 23 items pass; the SS and FF models miss their tolerance on the late rise of `scan_out[2]` by 0.04 and 0.09 ps (open); self-test 5 of 5 | r28 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | sign-off setup slack +31.6 ps at SS, as in 1.2 (release aim at least +19 ps); worst path through the new logic +47.8 ps | r31 |
+| hold, 8 ps uncertainty, SS and FF | met | sign-off hold slack +14.8 ps at FF, +38.1 ps at SS, in both modes (1.2: +13.8, +38.1) | r31 |
+| pass cycles (one pass, N x 4 window) | at most 600 | 590 | r31 |
+| size | about 50,000 cells, N from 24 to 40 | 79,178 synthesized from the patched RTL at N = 40; 88,071 routed (1.2: 78,992, 87,836) | r31 |
+| utilization, cells and macros over the core | 56% at the start | 56.27% at the floorplan, 58.57% routed (1.2: 58.52%) | r31 |
+| outline | rectangle 1.4:1, fixed at freeze | die 272.70 x 196.02 um = 53,454.7 um2 (goal at most 53,455), core 268.38 x 191.70 um, unchanged | r31 |
+| frozen layout (release 1.3) | release 1.2's ports, pins, pin order, outline, placement and clock tree | `frozen` 7 of 7 items; 422 cells added (at most 448), 187 removed (at most 205), 0 resized, 0 moved, 889 nets rerouted (at most 1,121) | r31 |
+| idle power | at most 15% of full load | 6.1% at TT, 9.2% at SS, as in 1.2 | r31, doc/power.rst |
+| partial-load power | at most 40% of full load | 34.2% at TT, 36.5% at SS, as in 1.2 | r31, doc/power.rst |
+| full-load standard-cell power | within 1% of release 1.2 | 35.68 mW at TT, 28.98 mW at SS, +0.02% (1.2: 35.68, 28.97) | r31, doc/power.rst |
+| standard-cell leakage at SS, full load, idle, partial | . | 0.58, 0.99, 0.89 mW (1.2: 0.57, 0.99, 0.89) | r31, doc/power.rst |
+| flops behind clock gates | at least 90% (release aim 99%) | 99.04% of 18,881 (1.2: 99.03% of 18,848) | r31 |
+| SLVT share | at most 28% of cells | 5.33% of 88,071 cells (1.2: 5.33% of 87,836); 78.8% RVT | r31 |
+| signal layers | M2 to M7 | routed on M2 to M7, 0 router markers | r31 |
+| static IR drop | 3% per rail | 0.69% on VDD, 0.85% on VSS (an estimate, from the specification's macro figures) | r31 |
+| scan | eight chains, ring registers alone in chain 7 | chains 0 to 6 of 2,684 to 2,703 flops, chain 7 of 49, the 33 new flops in chains 3 and 4; scan shift through all eight passes (1.2: 2,684 to 2,685) | r31 |
+| modes and corners | `func` and `shift` at SS, TT, FF | every timing, electrical and clock check passes in both modes at all three corners | r31 |
+| DRC, LVS | kit deck clean | sign-off drc and lvs pass; the kit has no LVS deck, and drc judges only the rules that stock blocks keep | r31 |
+| bench run time | the twelve runs within 40 s together | 11.4 s in the record run, 11.3 s in the release run (r30: 33.1 s; every timed step of r31 took about a third of r30's time, runs/r31) | r31 |
+| mutants | 26 of 30, 14 of 20 in control | **25 of 30** (bar 26), 18 of 20 in control: open, signoff/pending (1.2: 25 of 30, 17 of 20, on its own draw; 74835c6: 24 of 30, r30) | r31 |
+| coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | r31 |
+| hand-off views | GDS, LEF, Liberty SS, TT and FF, netlist, SDC | written by `make views` from the ECO's layout; `make views-check`: 23 of 23 items, self-test 5 of 5 (1.2: 21 of 23) | r31 |
 
 ## Status
 
-Closed in release 1.2: both power ratios meet the specification's limits at
-SS as well as TT, and the power check now judges them at both corners; the
-standard-cell leakage at SS fell to 34% to 40% of release 1.1's in each
-workload (runs r25 and r28); the clock trunk lost 392 of its 887 gates and
-48 of its 214 buffers (run r27); the leakage that idle shows above full
-load was traced to the power estimate's treatment of toggling pins, not to
-a held state (doc/power.rst, Leakage); the mutant item's pending row no
-longer starts with `tool:`, since the check's help now states the proof
-bound that ends its survivors (run r24).
+Closed in release 1.3: the detection threshold, as an ECO whose layout
+keeps release 1.2's ports, pins, outline, placement and clock tree (the
+frozen check); the views check now passes all 23 items, because the timing
+models' clock-to-output tables are timed flat at their own points (the model
+writer's late values lay up to 1 ps above flat timing, doc/verification.rst,
+Hand-off views); the leakage stage opens with one line and its derivation
+stands in doc/power.rst; the mutant row states its best figure and cause.
+The review of the change found six faults in its text, D1 to D6, all fixed
+in the documents or answered, each with its bench case. The eight mutants
+of the change in `make eco-mutants` are all caught.
 
-Closed in release 1.1: the bench takes 30.6 s for its twelve runs on an
-idle machine instead of 40.2 s, with no case, check or run dropped; the
-views check compares the TT model too and passes on the release layout.
-Closed in release 1.0: the ring guard, segment clock gates and a derotator
-gate, the lane loop's setup margin, input port buffers at their pins, the
-ECO stage, the four-state check and the hand-off views with their check.
+Closed in release 1.2: both power ratios meet the specification's limits at
+SS as well as TT, and the power check judges them at both corners; the
+standard-cell leakage at SS fell to 34% to 40% of release 1.1's (runs r25
+and r28); the clock trunk lost 392 of its 887 gates (run r27).
+Closed in release 1.1: the bench takes about 31 s for its twelve runs
+instead of 40 s. Closed in release 1.0: the ring guard, segment clock gates
+and a derotator gate, the lane loop's setup margin, input port buffers at
+their pins, the route ECO stage, the four-state check and the hand-off views
+with their check.
 
 Open and known weaknesses (doc/verification.rst has the full list):
 
-- the mutant check catches 25 of 30, one under its bar, and stands in
-  `signoff/pending`, so no `--release` run can pass; the five survivors are
-  those of release 1.1, and the unit gates left the draw as it was. The
-  bench is locked, so `make loads` catches `live_3` and `segment_busy`
-  inside the group, `make mutant-unit-proofs` proves `replica_q_4` equal at
-  its group's ports, and `used_2` and the RSRP clamp change no port, for the
-  reasons in doc/verification.rst (Mutants), so no bench test can catch them;
-- `make views-check` fails two of its 23 items: the SS and FF timing
-  models are 0.04 and 0.09 ps further from flat timing than their tolerance
-  on the late rise of `scan_out[2]`, whose port buffer is now RVT; the
-  cause was not found (runs/r28);
+- the mutant check of sign-off catches 25 of 30 against its bar of 26
+  (18 of 20 in control), so no `--release` run can pass: its five
+  survivors (`used_2`, `live_3` in the band enable, `replica_q_4`,
+  `segment_busy`, the RSRP clamp) change no port in any bench run, and the
+  check's own proofs leave them undecided; `make loads` and `make
+  mutant-unit-proofs` cover three of them inside their units, and
+  doc/verification.rst (Mutants) gives the reasons for the other two
+  (signoff/pending)
+- the bench has no run for a ring reset alone leaving `DETECT` as it was,
+  an abort under the hold rule, a `DETECT` write racing a RUN word, or a
+  track beam under a value above 0x4000; a hold cannot be told from an
+  update at the report port when the update moves t by less than four
+  steps (design review, D3);
+- the ECO names its changed registers (`timing_new`, `frequency_new`)
+  instead of finding them, because synthesis of the patched copy rebuilds
+  logic all over the design; sign-off's equivalence check against the
+  patched netlist shows that no other register changed;
 - no bench run resets the core in mid-capture while no sample arrives, so
   the bench alone would not see the capture's sample gate closed in reset;
   the unit-gate check in `make loads` does (design review, U2);
-- the leakage stage spends setup slack down to its margin: sign-off's
-  setup slack at SS is +31.6 ps against +80.9 ps in release 1.1, and every
-  group's lane loop now has about 30 ps in the flow's report;
 - the power estimate weights leakage states as if each cell's output were
-  independent of its inputs, so full-load leakage reads low (by about
-  0.65 mW at SS on release 1.1, a third of that now); the report keeps the
-  method so that its figures stay comparable;
-- `peak_offsets` is 29% of the bench time; the runs at 2.3 ns send write
-  frames ten ring cycles apart, which the interface does not promise at that
-  clock; the timing models' setup arcs are up to 0.9 ps pessimistic for a
-  parent with faster inputs;
+  independent of its inputs, so full-load leakage reads low; the report
+  keeps the method so that its figures stay comparable;
+- `peak_offsets` is about 29% of the bench time; the runs at 2.3 ns send
+  write frames ten ring cycles apart, which the interface does not promise
+  at that clock; the timing models' late clock-to-output arcs now read up to
+  0.75 ps under flat timing, inside their tolerance;
 - the SRAM views are typical only, so SRAM paths, power and IR drop are
   estimates, and the SRAM clocks are not gated; the kit has no LVS deck and
   sign-off's DRC judges only the rules that stock blocks keep.
@@ -159,24 +164,28 @@ early sign-off on the placed DEF, the floorplan and scan check, the scan
 shift and four-state checks on the placed netlist, the segment-load and
 unit-gate checks and
 the review's directed cases on the RTL, and the self-tests of the project's
-checks, that of the unit proofs of mutant survivors among them. `make signoff` builds
-the level from the RTL to GDS (`synth floorplan place cts global-route route
-eco leakage final`), runs the whole sign-off run and then the project's own
-checks (`check-figures`, `scan-shift`, `xcheck`, `power-ratios`); it took
-about 80 minutes on 15 cores (runs/r28). `make signoff views views-check` then writes the
-hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF
-and both modes' SDC) to `build/flow/views/` from the final layout and its
-sign-off run, and holds them to that layout (doc/verification.rst, Hand-off
-views). `make pin-table` regenerates the pin table of the integration notes
-from the same layout.
+checks, that of the unit proofs of mutant survivors among them, and the
+patched bench of release 1.3 on the patched RTL (`make eco-bench`) with the
+self-test of the ECO's except list. `make signoff` builds release 1.2's
+level from the RTL to GDS (`synth floorplan place cts global-route route
+eco leakage final`), then the ECO (`make eco`: the patched copy, its
+synthesis, the plan and `flow/eco_detect.tcl`), runs the whole sign-off run
+on the ECO's layout and then the project's own checks (`check-figures`,
+`scan-shift`, `xcheck`, `power-ratios`, `eco-frozen-except`) on it.
+`make views views-check` then writes the hand-off views (GDS, abstract LEF,
+Liberty at SS, TT and FF, netlist, SPEF and both modes' SDC) to
+`build/eco/flow/views/` from the ECO's layout and its sign-off run, and
+holds them to that layout (doc/verification.rst, Hand-off views).
+`make eco-mutants` runs the patched bench on eight mutants of the change.
 `make sincos` regenerates the derotator's tables. Outputs go to `build/`,
 which may be a link to a cache folder and is never committed.
 
 The project needs these installed tools:
 
 - `signoff`, the machine's sign-off command, configured in
-  [signoff/biwa_ncm.toml](signoff/biwa_ncm.toml) with the locked limits in
-  `signoff/biwa_ncm.limits.toml`. Only its verdict SIGNOFF PASS signs the
+  [signoff/biwa_ncm_eco.toml](signoff/biwa_ncm_eco.toml) for release 1.3 and
+  [signoff/biwa_ncm.toml](signoff/biwa_ncm.toml) for release 1.2's RTL, with
+  the locked limits in `signoff/biwa_ncm.limits.toml`. Only its verdict SIGNOFF PASS signs the
   design off. Its mutant check's item stands in `signoff/pending`, and
   `make loads` and `make mutant-unit-proofs` stand in for a better bench
   where they can.
@@ -190,11 +199,12 @@ The project needs these installed tools:
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file; `ncm_pkg.sv` holds N |
+| `rtl/` | release 1.2's RTL, one module per file; `ncm_pkg.sv` holds N |
+| `eco/` | release 1.3's change as patches of the RTL, the model and the bench |
 | `models/` | the project's own models of the three SRAM macros |
 | `model/`, `tb/` | the bit-exact reference model and the self-checking testbench |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, leakage recovery and hand-off views |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, route ECO, leakage recovery, the DETECT ECO and hand-off views |
 | `scripts/` | table generator, floorplan and figures checks, power, scan, four-state, review, mutant-proof, views and pin-table scripts |
 | `signoff/` | sign-off configuration and locked limits; `signoff/pending` lists open items when there are any |
 | `runs/` | the table of runs and a record of each run that decided something |
