@@ -274,10 +274,49 @@
      expect_status(8'h02, 8'hFF, "after the resets");
    endtask
  
-@@ -1479,6 +1641,50 @@
+@@ -1315,6 +1477,25 @@
+     alternative.timing_shift = 4'd2;
+     alternative.frequency_shift = 4'd1;
+     expect_sensitive(alternative, "GAINS written right after the ring reset");
++
++    // DETECT above 0x4000 holds every track beam, since M[34:19] is at most 0x4000. A ring reset alone, between
++    // runs, keeps it, and the run after the reset must hold all four beams.
++    write_detect(16'h4001);
++    ring_settle();
++    ring_reset_begin();
++    repeat (7) @(negedge ring_clk);
++    ring_reset_end();
++    ring_settle();
++    words.delete();
++    words.push_back(cell_word(6, 4'b1111, 0, 2 * LANES, 4, 1));
++    run_cells(words, 40000);
++    expect_reports(4, "ring_reset, run after a ring reset alone with DETECT at 0x4001");
++    expect_holds(16'b1111, "ring_reset, run after a ring reset alone with DETECT at 0x4001");
++    alternative = run_config;
++    alternative.detect = '0;
++    expect_sensitive(alternative, "DETECT kept through a ring reset alone");
++    write_detect(16'h0000);
++    ring_settle();
+   endtask
+ 
+   // Power-up with the core first, then a short workload on slots 0 and 1 and every ring_reset case on slot 6.
+@@ -1469,7 +1650,7 @@
+     alternative.coef[2][7:0] = 8'h40;
+     expect_sensitive(alternative, "COEF 2 low byte before the overrun");
+ 
+-    // Order free: replica words of a cell in use, then GAINS against RUN
++    // Order free: replica words of a cell in use, then GAINS and DETECT against RUN
+     race_replica_word(0, 1, 2, "ring_config, PSS word written under the passes");
+     race_replica_word(1, 0, 2, "ring_config, SSS word written under the passes");
+     cells.delete();
+@@ -1478,7 +1659,53 @@
+     cells.push_back(cell_word(1, 4'b1111, 0, LANES, 4, 15));
      run_cells(cells, 20000);
      expect_reports(4, "ring_config, run after the replica words");
-     race_config_write();
+-    race_config_write();
++    race_config_write(REG_GAINS, 8'h13, 8'h31, "GAINS");
++    // DETECT's high byte at 0x40 holds the track beam of the sweep and at 0x00 lets it update
++    race_config_write(REG_DETECT_HIGH, 8'h40, 8'h00, "DETECT high byte");
 +    detect_bytes();
 +  endtask
 +
@@ -325,7 +364,56 @@
    endtask
  
    // Order-free cases
-@@ -1617,6 +1823,14 @@
+@@ -1536,7 +1763,8 @@
+   // GAINS against a RUN taken from 8 ns before the frame's last byte to 5 ns past the 40 ns in which the write
+   // reaches the core, most of the steps in the first 9 ns. A single beam with W = 1 and a timing error of
+   // -13/16 sample shows which Kt the run used.
+-  task automatic race_config_write();
++  // The RUN sweep against a write of one configuration byte, whose value alternates between two settings
++  task automatic race_config_write(bit [6:0] address, bit [7:0] even_value, bit [7:0] odd_value, string name);
+     int early = 0;
+     int late = 0;
+     int took = 0;
+@@ -1554,7 +1782,7 @@
+       words.push_back(cell_word(0, 4'b0001, 0, 1, 1, 2));
+       send_words(words);
+       fork
+-        ring_write(REG_GAINS, (step % 2 == 0) ? 8'h13 : 8'h31);
++        ring_write(address, (step % 2 == 0) ? even_value : odd_value);
+         begin
+           bit [31:0] run_words [$];
+           run_words.push_back(run_word());
+@@ -1566,13 +1794,13 @@
+       join
+       wait_run_end(5000);
+       wait_cycles(12);
+-      expect_reports(1, $sformatf("ring_config, RUN %0.1f ns from a GAINS write", offset));
++      expect_reports(1, $sformatf("ring_config, RUN %0.1f ns from a %s write", offset, name));
+ 
+       distance = run_take_time - config_write_time;
+       with_write = !differs_with(staged);
+       without_write = !differs_with(config_before_write);
+       if (with_write == without_write)
+-        fail($sformatf("RUN %0.3f ns after a GAINS write: the report fits %s", distance,
++        fail($sformatf("RUN %0.3f ns after a %s write: the report fits %s", distance, name,
+                        with_write ? "both settings" : "neither setting"));
+       if (distance < 0.0)
+         early++;
+@@ -1583,10 +1811,10 @@
+       else
+         missed++;
+     end
+-    $display("tb_biwa_ncm: ring_config, RUN against a GAINS write: %0d before the last byte, %0d past 40 ns, %s",
+-             early, late, $sformatf("%0d in between with the write, %0d without", took, missed));
++    $display("tb_biwa_ncm: ring_config, RUN against a %s write: %0d before the last byte, %0d past 40 ns, %s",
++             name, early, late, $sformatf("%0d in between with the write, %0d without", took, missed));
+     if (early == 0 || late == 0)
+-      fail("the RUN sweep did not reach both sides of the 40 ns window");
++      fail($sformatf("the RUN sweep against a %s write did not reach both sides of the 40 ns window", name));
+   endtask
+ 
+   // Windows past either end of the snapshot
+@@ -1617,6 +1845,14 @@
      seed_words(seeds, 8, 18'(16 * 16383), 24'h000000);
      seed_words(seeds, 9, 18'(16 * 8000), 24'h000000);
  
@@ -340,7 +428,7 @@
      // Capture with gaps, a dfe_first without dfe_valid in them and samples past the end
      power_up();
      fork
-@@ -1658,6 +1872,45 @@
+@@ -1658,6 +1894,45 @@
      cells.push_back(cell_word(2, 4'b0011, 1, 200, 2, 2));
      run_cells(cells, 60000);
      expect_reports(6, "edges, second run");
@@ -386,7 +474,26 @@
    endtask
  
    // dfe_first in mid-run, then a RUN during a capture
-@@ -1986,6 +2239,10 @@
+@@ -1671,6 +1946,10 @@
+       place_beam(seeds, b, 0, 800 + 2400 * b, 11 - 5 * b, 24'(b * 200000), 5000 - 2000 * b, 34, 548);
+     bring_up(slots, seeds, 16'd9000, 4'd2, 4'd2);
+ 
++    // The abort comes with DETECT set, above every beam's energy: the aborted run's reports are as before,
++    // and the run after it holds its four track beams and updates its two acquire beams.
++    write_detect(16'hFFFF);
++    ring_settle();
+     words.push_back(cell_word(0, 4'b1111, 1, 2 * LANES, 4, 0));
+     words.push_back(cell_word(1, 4'b0011, 0, 2 * LANES, 2, 1));
+     words.push_back(run_word());
+@@ -1715,6 +1994,7 @@
+     expect_reports(6, "abort, run after the capture");
+     if (run_aborted_reports != 0)
+       fail("aborted reports in a run without dfe_first");
++    expect_holds(16'b001111, "abort, run after the capture with DETECT set");
+   endtask
+ 
+   // Command decoding
+@@ -1986,6 +2266,10 @@
      beams_old_word = 0;
      beams_new_word = 0;
      beams_either_word = 0;
