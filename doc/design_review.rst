@@ -470,8 +470,11 @@ of the patched bench (``eco/tb.patch``).
      - The scaling of 2^19 stays, as the change specifies. The interface
        and the specification state that values above 0x4000 hold every
        track beam.
-     - Text only. No run has a track beam under a value above 0x4000 (an
-       open item of the bench, doc/verification.rst).
+     - ``test=power_up``: ``DETECT`` = 0x4001,
+       then a ring reset alone, then a run whose four track beams all hold
+       and would update with ``DETECT`` at zero. A copy of the tracking unit
+       that compares only ``DETECT``'s low 14 bits fails it
+       (``make eco-mutants``, ``compare_low_14_bits``).
    * - D5
      - The filter restarts on acquire or on ``rsrp_valid`` = 0, and an
        implementation that took the same term for the hold rule would update

@@ -140,6 +140,19 @@ core reset in mid-run, then a run at the       ``core_reset``: CELL at e_r + 4, 
 first cycle allowed                            every track beam updates; the run uses every lane
                                                and all four frequencies
 a seeded track beam under the threshold        ``alternate`` (beam 12), ``edges`` (beam 17)
+a value above 0x4000, and a ring reset alone   ``power_up``, at the end of
+between the write and the run                  the ring reset cases: 0x4001 written, a ring reset
+                                               alone, then a run of cell 6 in which all four
+                                               track beams hold, and which would differ with
+                                               ``DETECT`` at zero
+an abort with ``DETECT`` set                   ``abort``: 0xFFFF written before the run that
+                                               ``dfe_first`` aborts; the aborted run's reports are
+                                               checked as before, and the run after it holds its
+                                               four track beams and updates its two acquire beams
+a ``DETECT`` write racing a RUN word           ``ring_config``: the RUN sweep of the order-free
+                                               cases, run a second time against a write of
+                                               ``DETECT``'s high byte (0x40, which holds the
+                                               sweep's track beam, and 0x00, which updates it)
 =============================================  ===================================================
 
 Every hold and update is checked in its report against the model, and a run
@@ -153,47 +166,65 @@ on the frozen RTL (``make bench``). The runs took 32.6 s together against
 30.7 s for the locked bench, on a loaded machine (simulated time 551 against
 517 us).
 
-Not covered by a run: a ring reset alone leaving ``DETECT`` as it was, an
-abort under the hold rule, a ``DETECT`` write that races a RUN word, and a
-track beam under a value above 0x4000.
+The last three rows were added after release 1.3's first release commit
+(1f37f0f), which listed them as not covered by a run. The abort case holds
+no beam at the moment of the abort: the beam in progress then is an acquire
+beam, and the two track beams of the aborted run are reported as aborted
+before they start. It therefore checks that an abort with a threshold set
+leaves the aborted reports and the contexts as before, and that the next run
+applies the threshold, not what an abort does to a beam under the hold.
 
 Mutants of the change
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's draw covers the whole patched RTL, and few of its
 mutants fall in the changed lines. ``make eco-mutants`` therefore runs the
-release 1.3 bench on eight mutants written against the change itself
+release 1.3 bench on eleven mutants written against the change itself
 (``tests/cases/eco_mutants``). Each is a patch of the patched copy; it is
 caught when the bench fails while the design check passes, and the
-unmutated copy must pass first. On commit 74835c6 (the bench with the
-coefficient fix of the ``ring_config`` case, before the ``core_reset`` run
-was widened) all eight were caught, and on the release commit 1f37f0f all
-eight were caught again by the same runs:
+unmutated copy must pass first. The first eight were caught on commit
+74835c6 and again on commit 1f37f0f by the runs that the table gives for
+1f37f0f. The last three stand for the cases that 1f37f0f listed as not
+covered by a run; each survived 1f37f0f's bench. With the bench of
+commit 199f1ac all eleven were caught (four jobs, 73 to 81 s each, 6 to 8 s of it
+simulation):
 
-==========================  ===================================================  ======================================
-Mutant                      Change                                               Caught by
-==========================  ===================================================  ======================================
-``active_every_cycle``      the active ``DETECT`` follows the staged one in      ``core_reset``, ``ring_config``
-                            every cycle, not only when RUN is taken
-``byte_addresses_swapped``  the low and high bytes at 0x06 and 0x05              ``alternate``, ``ring_config``,
-                                                                                 ``edges``
-``compare_at_threshold``    hold also at M = ``DETECT`` x 2^19                   ``ring_config``, ``edges``
-``compare_shifted_bits``    M[33:18] compared in place of M[34:19]               ``alternate``, ``ring_config``,
-                                                                                 ``edges``
-``hold_frequency_only``     timing updates under the hold                        ``alternate``, ``ring_config``,
-                                                                                 ``edges``
-``hold_timing_only``        frequency updates under the hold                     ``alternate``, ``ring_config``
-``hold_in_acquire``         the hold also in acquire mode                        ``alternate``, ``core_reset``
-``reset_clear_dropped``     the core reset no longer clears the staged bytes     ``core_reset``, ``power_up``
-==========================  ===================================================  ======================================
+==============================  ===============================================  ==========================  ===================================
+Mutant                          Change                                           Caught by (1f37f0f)         Caught by (199f1ac)
+==============================  ===============================================  ==========================  ===================================
+``active_every_cycle``          the active ``DETECT`` follows the staged one     ``core_reset``,             ``core_reset``, ``ring_config``
+                                in every cycle, not only when RUN is taken       ``ring_config``
+``byte_addresses_swapped``      the low and high bytes at 0x06 and 0x05          ``alternate``,              ``alternate``, ``power_up``,
+                                                                                 ``ring_config``, ``edges``  ``ring_config``, ``edges``
+``compare_at_threshold``        hold also at M = ``DETECT`` x 2^19               ``ring_config``, ``edges``  ``ring_config``, ``edges``
+``compare_shifted_bits``        M[33:18] compared in place of M[34:19]           ``alternate``,              ``alternate``, ``ring_config``,
+                                                                                 ``ring_config``, ``edges``  ``edges``
+``hold_frequency_only``         timing updates under the hold                    ``alternate``,              ``alternate``, ``power_up``,
+                                                                                 ``ring_config``, ``edges``  ``ring_config``, ``edges``,
+                                                                                                             ``abort``
+``hold_timing_only``            frequency updates under the hold                 ``alternate``,              ``alternate``, ``power_up``,
+                                                                                 ``ring_config``             ``ring_config``, ``abort``
+``hold_in_acquire``             the hold also in acquire mode                    ``alternate``,              ``alternate``, ``core_reset``,
+                                                                                 ``core_reset``              ``abort``
+``reset_clear_dropped``         the core reset no longer clears the staged       ``core_reset``,             ``core_reset``, ``power_up``
+                                bytes                                            ``power_up``
+``compare_low_14_bits``         the compare takes only ``DETECT``'s low 14       survived                    ``power_up``, ``ring_config``
+                                bits, so a value above 0x3FFF wraps
+``ring_reset_clears_detect``    the staged ``DETECT`` is also cleared while      survived                    ``power_up``
+                                the ring is in its reset
+``detect_copied_late``          ``DETECT`` is copied 16 cycles after the RUN     survived                    ``ring_config``
+                                word is taken
+==============================  ===============================================  ==========================  ===================================
 
-A plain form of ``hold_in_acquire``, with the acquire term dropped from the
-hold register alone, changes no port, because the update tests acquire mode
-before the hold; the patch therefore also tests the hold first, which is the
-fault that the case stands for. On 74835c6 each mutant took about five
-minutes of bench build and 33 to 37 s of simulation; on 1f37f0f, at three
-jobs beside the layout and sign-off of run r31, 96 to 121 s, of which 10 to
-12 s were simulation.
+``detect_copied_late`` fails the first step of the RUN sweep against the
+``DETECT`` write, a RUN taken 7.9 ns before the write's last byte, which must
+use the old value. A plain form of ``hold_in_acquire``, with the acquire term
+dropped from the hold register alone, changes no port, because the update
+tests acquire mode before the hold; the patch therefore also tests the hold
+first, which is the fault that the case stands for. On 74835c6 each mutant
+took about five minutes of bench build and 33 to 37 s of simulation; on
+1f37f0f, at three jobs beside the layout and sign-off of run r31, 96 to
+121 s, of which 10 to 12 s were simulation.
 
 Order-free cases
 ----------------
@@ -209,7 +240,10 @@ at 16 offsets from the frame's last byte: two before it, eleven in the first
 use the old gains and one taken more than 40 ns after it the new ones. In
 between, either is accepted, but every report of the run must come from the
 same setting. Each step also checks that the two settings give different
-reports, and the sweep must reach both sides of the window.
+reports, and the sweep must reach both sides of the window. Release 1.3's
+bench runs the same sweep a second time against a write of ``DETECT``'s high
+byte, alternating 0x40, which holds the sweep's track beam, and 0x00, which
+lets it update; the patched RTL then takes 32 RUNs here instead of 16.
 
 A replica word written under the passes. Slot 1 is given a word of another
 replica, its last byte sent while the run streams cell 1's four one-pass

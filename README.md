@@ -176,7 +176,7 @@ on the ECO's layout and then the project's own checks (`check-figures`,
 Liberty at SS, TT and FF, netlist, SPEF and both modes' SDC) to
 `build/eco/flow/views/` from the ECO's layout and its sign-off run, and
 holds them to that layout (doc/verification.rst, Hand-off views).
-`make eco-mutants` runs the patched bench on eight mutants of the change.
+`make eco-mutants` runs the patched bench on eleven mutants of the change.
 `make sincos` regenerates the derotator's tables. Outputs go to `build/`,
 which may be a link to a cache folder and is never committed.
 
