@@ -1,7 +1,9 @@
-r31: release 1.3, the record run, the release run and the views from a clean checkout
-======================================================================================
+r31: release 1.3 on commit 1f37f0f, the record run, the release run and the views
+===================================================================================
 
-Release 1.3 is commit 1f37f0f: release 1.2's frozen RTL, models and bench,
+Commit 1f37f0f was release 1.3's release commit until 19ed58f added four
+bench cases that the documents listed as not covered by a run (run r32). It holds release
+1.2's frozen RTL, models and bench,
 the ``DETECT`` change as patches in ``eco/``, the ECO script
 ``flow/eco_detect.tcl`` on release 1.2's routed database and the ECO's
 sign-off configuration ``signoff/biwa_ncm_eco.toml``. Against commit
@@ -61,7 +63,7 @@ The record run
     PASS  power_ratios (own check, build/eco/flow/power-ratios.log)
     PASS  eco_frozen_except (own check, build/eco/flow/eco-frozen-except.log)
 
-It wrote ``runs/signoff.csv``, committed after the release commit. Against
+It wrote ``runs/signoff.csv``, committed after 1f37f0f. Against
 release 1.2's record (r28) its figures differ in cell area (14,987.2 against
 14,959.2 um2), hold slack (+14.8 against +13.8 ps), power (72.909 against
 72.903 mW), synthesized cells (79,178 against 78,992), timed endpoints
@@ -94,7 +96,7 @@ On the same build, the release run compared its figures with that record::
     PASS  power_ratios (own check, build/eco/flow/power-ratios.log)
     PASS  eco_frozen_except (own check, build/eco/flow/eco-frozen-except.log)
 
-So release 1.3 is not signed off. The one failing line is the mutant check,
+So 1f37f0f is not signed off. The one failing line is the mutant check,
 with the same draw and survivors as the record run; under ``--release`` an
 open item fails. Every other check passed, ``frozen`` and the ECO's goals
 among them, and so did the record check, 22 of 22 figures within their
@@ -213,7 +215,7 @@ What failed or went unchecked
 * The mutant check failed its bar in the release run (25 of 30 against 26);
   it is open in signoff/pending. No ``--release`` run can pass while it is.
 * The pin-table check failed on its header line, as above, until the table
-  was written again after the release commit.
+  was written again after 1f37f0f.
 * The DRC deck judges only the rules that stock blocks keep (57,135 markers
   in 16 rules are not judged), and the kit has no LVS deck.
 * CI passed on 1f37f0f before these runs (21 of 21 stages in a clean clone
