@@ -15,8 +15,10 @@ to RVT. This report gives the standard-cell power of the three workloads of
 the specification on the final netlist of the release layout, with the
 SRAMs apart.
 
-The section Release 1.3 gives the figures of run r31 (commit 1f37f0f), the
-record run of release 1.3, on the ECO's layout. All other figures come from
+The section Release 1.3 gives the figures of run r31 (commit 1f37f0f), a
+record run of release 1.3, on the ECO's layout; run r32 (commit 19ed58f, the
+release commit) rebuilt the same layout and gave a byte-identical breakdown
+and the same power check figures. All other figures come from
 run r28 (commit 18fc474), the record run of release 1.2: the final DEF and
 netlist of its layout, the sign-off run's extracted parasitics at TT, and
 the activity of the testbench's runs simulated on the netlist without

@@ -13,7 +13,7 @@ SS, 0.63 V, 100 C) with seven SRAMs.
 
 ## Release 1.3
 
-Release 1.3 is commit 1f37f0f. It adds the detection threshold `DETECT`
+Release 1.3 is commit 19ed58f. It adds the detection threshold `DETECT`
 (ring addresses 0x05 and 0x06), which holds a track beam's timing and
 frequency when its peak energy lies below `DETECT` x 2^19, so that a beam
 that fades into noise no longer walks its estimate away ("Biwa-NCM
@@ -34,10 +34,16 @@ is made as an ECO on release 1.2's routed database
 Commit 74835c6 was the first candidate; its record run (r30) passed every
 check but the mutant check and found a survivor that the bench could show,
 so 1f37f0f widens one bench run and restates the pending row (runs/r30).
-The commits after 1f37f0f change documents only: its run records, the
-record of figures that its run wrote (`runs/signoff.csv`), its figures in
-the documents and this file, the pin table's header line and one sentence
-of the integration notes. The chip team's integration notes are in
+1f37f0f's record, release and views runs (r31) gave the verdict below with
+the same layout, and listed four cases of the change that no bench run
+covered. 199f1ac adds them to existing runs, with three mutants that
+1f37f0f's bench let through and the new bench catches (doc/verification.rst,
+Release 1.3 bench); 19ed58f documents them and is the release commit, and
+its release runs are r32. The layout has no
+input in the bench, and it is byte for byte r30's and r31's. The commits
+after 19ed58f change documents only: run records, the record of figures
+that r32 wrote (`runs/signoff.csv`), and r32's figures in the documents and
+this file. The chip team's integration notes are in
 [doc/integration.rst](doc/integration.rst) and the power report in
 [doc/power.rst](doc/power.rst). The specification is in
 [doc/specification.rst](doc/specification.rst), the ports, registers,
@@ -47,8 +53,8 @@ is D1 to D6) and the verification in
 [doc/verification.rst](doc/verification.rst).
 
 **Verdict: release 1.3 is not signed off.** From a clean checkout of
-1f37f0f in the project's folder, with an empty HOME and an empty build
-folder (run r31, [runs/r31_release_1_3.rst](runs/r31_release_1_3.rst)):
+19ed58f in the project's folder, with an empty HOME and an empty build
+folder (run r32, [runs/r32_release_1_3.rst](runs/r32_release_1_3.rst)):
 
 - `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.2's final DEF
   byte for byte (as in r28), ran the ECO and ended `SIGNOFF OPEN biwa_ncm
@@ -58,43 +64,46 @@ folder (run r31, [runs/r31_release_1_3.rst](runs/r31_release_1_3.rst)):
   signed off): 29 passed; failed: mutants`, with `PASS record 22 of 22`:
   the mutant check catches 25 of 30 against its bar of 26, and an open item
   fails a release run;
-- `make views views-check` passed 23 of 23 items, and the check's self-test
-  5 of 5; `make pin-table-check` first failed on the table's header line,
-  which named release 1.2's layout, and passed once the table was written
-  again from r31's layout (the rows were unchanged).
+- `make views views-check` passed 23 of 23 items, the check's self-test 5
+  of 5, and `make pin-table-check` passed.
 
-CI passed on 1f37f0f (21 of 21 stages, clean clone, empty HOME).
+Run r31 on 1f37f0f gave the same verdicts and figures on the same layout
+([runs/r31_release_1_3.rst](runs/r31_release_1_3.rst)); its pin-table check
+first failed on the table's header line, which still named release 1.2's
+layout, and passed once the table was written again (the rows were
+unchanged). CI passed on 1f37f0f and on 2bfd7c9 (21 of 21 stages, clean
+clone, empty HOME).
 
-Figures below come from run r31 (commit 1f37f0f) unless a row names
-another run. Release 1.2's figures (run r28, commit 18fc474) stand beside
-them where they changed.
+Figures below come from run r32 (commit 19ed58f), whose layout and sign-off
+figures are r31's, unless a row names another run. Release 1.2's figures
+(run r28, commit 18fc474) stand beside them where they changed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | sign-off setup slack +31.6 ps at SS, as in 1.2 (release aim at least +19 ps); worst path through the new logic +47.8 ps | r31 |
-| hold, 8 ps uncertainty, SS and FF | met | sign-off hold slack +14.8 ps at FF, +38.1 ps at SS, in both modes (1.2: +13.8, +38.1) | r31 |
-| pass cycles (one pass, N x 4 window) | at most 600 | 590 | r31 |
-| size | about 50,000 cells, N from 24 to 40 | 79,178 synthesized from the patched RTL at N = 40; 88,071 routed (1.2: 78,992, 87,836) | r31 |
-| utilization, cells and macros over the core | 56% at the start | 56.27% at the floorplan, 58.57% routed (1.2: 58.52%) | r31 |
-| outline | rectangle 1.4:1, fixed at freeze | die 272.70 x 196.02 um = 53,454.7 um2 (goal at most 53,455), core 268.38 x 191.70 um, unchanged | r31 |
-| frozen layout (release 1.3) | release 1.2's ports, pins, pin order, outline, placement and clock tree | `frozen` 7 of 7 items; 422 cells added (at most 448), 187 removed (at most 205), 0 resized, 0 moved, 889 nets rerouted (at most 1,121) | r31 |
-| idle power | at most 15% of full load | 6.1% at TT, 9.2% at SS, as in 1.2 | r31, doc/power.rst |
-| partial-load power | at most 40% of full load | 34.2% at TT, 36.5% at SS, as in 1.2 | r31, doc/power.rst |
-| full-load standard-cell power | within 1% of release 1.2 | 35.68 mW at TT, 28.98 mW at SS, +0.02% (1.2: 35.68, 28.97) | r31, doc/power.rst |
-| standard-cell leakage at SS, full load, idle, partial | . | 0.58, 0.99, 0.89 mW (1.2: 0.57, 0.99, 0.89) | r31, doc/power.rst |
-| flops behind clock gates | at least 90% (release aim 99%) | 99.04% of 18,881 (1.2: 99.03% of 18,848) | r31 |
-| SLVT share | at most 28% of cells | 5.33% of 88,071 cells (1.2: 5.33% of 87,836); 78.8% RVT | r31 |
-| signal layers | M2 to M7 | routed on M2 to M7, 0 router markers | r31 |
-| static IR drop | 3% per rail | 0.69% on VDD, 0.85% on VSS (an estimate, from the specification's macro figures) | r31 |
-| scan | eight chains, ring registers alone in chain 7 | chains 0 to 6 of 2,684 to 2,703 flops, chain 7 of 49, the 33 new flops in chains 3 and 4; scan shift through all eight passes (1.2: 2,684 to 2,685) | r31 |
-| modes and corners | `func` and `shift` at SS, TT, FF | every timing, electrical and clock check passes in both modes at all three corners | r31 |
-| DRC, LVS | kit deck clean | sign-off drc and lvs pass; the kit has no LVS deck, and drc judges only the rules that stock blocks keep | r31 |
-| bench run time | the twelve runs within 40 s together | 11.4 s in the record run, 11.3 s in the release run (r30: 33.1 s; every timed step of r31 took about a third of r30's time, runs/r31) | r31 |
-| mutants | 26 of 30, 14 of 20 in control | **25 of 30** (bar 26), 18 of 20 in control: open, signoff/pending (1.2: 25 of 30, 17 of 20, on its own draw; 74835c6: 24 of 30, r30) | r31 |
-| coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | r31 |
-| hand-off views | GDS, LEF, Liberty SS, TT and FF, netlist, SDC | written by `make views` from the ECO's layout; `make views-check`: 23 of 23 items, self-test 5 of 5 (1.2: 21 of 23) | r31 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | sign-off setup slack +31.6 ps at SS, as in 1.2 (release aim at least +19 ps); worst path through the new logic +47.8 ps | r32 |
+| hold, 8 ps uncertainty, SS and FF | met | sign-off hold slack +14.8 ps at FF, +38.1 ps at SS, in both modes (1.2: +13.8, +38.1) | r32 |
+| pass cycles (one pass, N x 4 window) | at most 600 | 590 | r32 |
+| size | about 50,000 cells, N from 24 to 40 | 79,178 synthesized from the patched RTL at N = 40; 88,071 routed (1.2: 78,992, 87,836) | r32 |
+| utilization, cells and macros over the core | 56% at the start | 56.27% at the floorplan, 58.57% routed (1.2: 58.52%) | r32 |
+| outline | rectangle 1.4:1, fixed at freeze | die 272.70 x 196.02 um = 53,454.7 um2 (goal at most 53,455), core 268.38 x 191.70 um, unchanged | r32 |
+| frozen layout (release 1.3) | release 1.2's ports, pins, pin order, outline, placement and clock tree | `frozen` 7 of 7 items; 422 cells added (at most 448), 187 removed (at most 205), 0 resized, 0 moved, 889 nets rerouted (at most 1,121) | r32 |
+| idle power | at most 15% of full load | 6.1% at TT, 9.2% at SS, as in 1.2 | r32, doc/power.rst (r31) |
+| partial-load power | at most 40% of full load | 34.2% at TT, 36.5% at SS, as in 1.2 | r32, doc/power.rst (r31) |
+| full-load standard-cell power | within 1% of release 1.2 | 35.68 mW at TT, 28.98 mW at SS, +0.02% (1.2: 35.68, 28.97) | r32, doc/power.rst (r31) |
+| standard-cell leakage at SS, full load, idle, partial | . | 0.58, 0.99, 0.89 mW (1.2: 0.57, 0.99, 0.89) | r32, doc/power.rst (r31) |
+| flops behind clock gates | at least 90% (release aim 99%) | 99.04% of 18,881 (1.2: 99.03% of 18,848) | r32 |
+| SLVT share | at most 28% of cells | 5.33% of 88,071 cells (1.2: 5.33% of 87,836); 78.8% RVT | r32 |
+| signal layers | M2 to M7 | routed on M2 to M7, 0 router markers | r32 |
+| static IR drop | 3% per rail | 0.69% on VDD, 0.85% on VSS (an estimate, from the specification's macro figures) | r32 |
+| scan | eight chains, ring registers alone in chain 7 | chains 0 to 6 of 2,684 to 2,703 flops, chain 7 of 49, the 33 new flops in chains 3 and 4; scan shift through all eight passes (1.2: 2,684 to 2,685) | r32 |
+| modes and corners | `func` and `shift` at SS, TT, FF | every timing, electrical and clock check passes in both modes at all three corners | r32 |
+| DRC, LVS | kit deck clean | sign-off drc and lvs pass; the kit has no LVS deck, and drc judges only the rules that stock blocks keep | r32 |
+| bench run time | the twelve runs within 40 s together | 6.4 s in the record run, 6.5 s in the release run, with the cases added in 19ed58f (r31 on 1f37f0f: 11.4 s beside other runs; r30: 33.1 s) | r32 |
+| mutants | 26 of 30, 14 of 20 in control | **25 of 30** (bar 26), 18 of 20 in control: open, signoff/pending; the same draw and survivors in r31 (1.2: 25 of 30, 17 of 20, on its own draw; 74835c6: 24 of 30, r30); the eleven mutants of the change in `make eco-mutants` all caught | r32 |
+| coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | r32 |
+| hand-off views | GDS, LEF, Liberty SS, TT and FF, netlist, SDC | written by `make views` from the ECO's layout; `make views-check`: 23 of 23 items, self-test 5 of 5 (1.2: 21 of 23) | r32 |
 
 ## Status
 
@@ -106,8 +115,11 @@ writer's late values lay up to 1 ps above flat timing, doc/verification.rst,
 Hand-off views); the leakage stage opens with one line and its derivation
 stands in doc/power.rst; the mutant row states its best figure and cause.
 The review of the change found six faults in its text, D1 to D6, all fixed
-in the documents or answered, each with its bench case. The eight mutants
-of the change in `make eco-mutants` are all caught.
+in the documents or answered, each with its bench case. The eleven mutants
+of the change in `make eco-mutants` are all caught. The four cases that
+1f37f0f's bench did not cover (a ring reset alone after a `DETECT` write,
+a value above 0x4000, an abort with `DETECT` set and a `DETECT` write
+racing a RUN word) are in existing runs since 199f1ac.
 
 Closed in release 1.2: both power ratios meet the specification's limits at
 SS as well as TT, and the power check judges them at both corners; the
@@ -129,11 +141,11 @@ Open and known weaknesses (doc/verification.rst has the full list):
   mutant-unit-proofs` cover three of them inside their units, and
   doc/verification.rst (Mutants) gives the reasons for the other two
   (signoff/pending)
-- the bench has no run for a ring reset alone leaving `DETECT` as it was,
-  an abort under the hold rule, a `DETECT` write racing a RUN word, or a
-  track beam under a value above 0x4000; a hold cannot be told from an
-  update at the report port when the update moves t by less than four
-  steps (design review, D3);
+- a hold cannot be told from an update at the report port when the update
+  moves t by less than four steps (design review, D3), so the bench picks
+  beams whose two reports differ; the abort case aborts no beam that is
+  under the hold at that moment, since the beam in progress is an acquire
+  beam (doc/verification.rst, Release 1.3 bench);
 - the ECO names its changed registers (`timing_new`, `frequency_new`)
   instead of finding them, because synthesis of the patched copy rebuilds
   logic all over the design; sign-off's equivalence check against the
