@@ -3,7 +3,9 @@
 ECO_DIR = build/eco
 ECO_SOURCES = $(ECO_DIR)/src
 ECO_DESIGN_JSON = $(ECO_SOURCES)/design.json
-ECO_PATCHES = $(wildcard eco/*.patch)
+# Release 1.3's DETECT change, then release 1.4's mend of the core reset, each as RTL, model and bench
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch \
+  $(filter $(wildcard eco/reset_*.patch),eco/reset_rtl.patch eco/reset_model.patch eco/reset_tb.patch)
 ECO_FLOW_BUILD = $(ECO_DIR)/flow
 ECO_NETLIST = $(ECO_FLOW_BUILD)/synth/$(DESIGN_NAME).v
 
