@@ -114,13 +114,16 @@ arrives as zero. For a read it replaces byte 3 with the register's value; for
 a write it forwards byte 3 unchanged and sends the write to the core.
 
 The crossing is busy for five ``ring_clk`` cycles after the edge that takes a
-write frame's last byte. A write frame whose last byte comes six or more
-cycles after the previous write frame's last byte is always taken. At five
-cycles or fewer it is always dropped and sets ``overrun``. With ``clk`` at
+write frame's last byte. The busy time counts from the last write frame sent
+to the core, and a dropped frame does not extend it. A write frame whose last
+byte comes six or more cycles after the previous write frame's last byte is
+always taken. At five cycles or fewer after the last one sent to the core it
+is always dropped and sets ``overrun``. With ``clk`` at
 941 ps the round trip through the core ends well inside each ring cycle, so
 there is no spacing at which the outcome is free. For example, back-to-back
 write frames of four bytes each overrun, and frames with two idle cycles
-between them are taken.
+between them are taken. A ``STATUS`` write is handled in the ring node. It is
+never dropped, clears ``overrun`` at once and does not use the crossing.
 
 Registers
 ---------
@@ -129,7 +132,8 @@ Register writes reach the staged configuration in the core. The run copies
 gains, ``FSTEP``, ``SSS_OFFSET``, ``DETECT`` and the coefficient table when
 its RUN word is taken. The configuration registers have no reset and must be
 written after power-up, except ``DETECT``, which the core reset clears. Reads
-return zero except for ``STATUS``.
+return zero except for ``STATUS``. A write to an address with no register
+uses the crossing like any other write and changes nothing.
 
 =============  ======  =====  ================================================================
 Address        Name    Dir    Bits
@@ -141,8 +145,8 @@ Address        Name    Dir    Bits
                               cleared by the core reset (release 1.3)
 0x10 + 2i,     COEF i  W      RSRP filter coefficient i (0 to 15), low byte at 0x10 + 2i,
 0x11 + 2i                     high byte at 0x11 + 2i
-0x40           RSEL    W      [7] memory (0 PSS, 1 SSS), [5:0] word address; clears the byte
-                              position
+0x40           RSEL    W      [7] memory (0 PSS, 1 SSS), [6] ignored, [5:0] word address;
+                              clears the byte position
 0x41           RDATA   W      next byte of the replica staging word
 0x7F           STATUS  R/W    [0] run in progress, [1] snapshot complete, [2] capture in
                               progress, [3] overrun, [4] core in reset; a write clears overrun
@@ -177,6 +181,8 @@ Case                                                       Outcome
 RUN while a capture is in progress, or before any          The run waits for the snapshot-complete flag, with ``cmd_ready``
 complete snapshot since reset                              low; then it runs on the new snapshot.
 ``dfe_first`` while a run waits for the snapshot           The capture restarts; the run keeps waiting.
+``dfe_first`` at edge T + 1 after a RUN word taken at T    The capture restarts, and the run waits and then runs on the new
+with the snapshot complete                                 snapshot. From T + 2 on, ``dfe_first`` aborts the run.
 Report back-pressure while passes must stream              No report is lost. Two report slots hold finished beams; a beam's
                                                            passes start only once it has a slot, so passes stall between
                                                            beams, never inside a pass.

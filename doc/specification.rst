@@ -375,8 +375,8 @@ Tracking holds two report slots. The scheduler reserves a slot before it
 starts a beam's first pass and waits while none is free; the slot is freed
 when its report is taken. So a stalled report port holds back passes instead
 of losing results. With ``rpt_ready`` high the slots never stall the passes,
-since a beam's report is ready some 20 cycles after its last pass while the
-next beam's passes take at least 512 cycles.
+since a beam's report is ready at most 45 cycles after its last pass has
+streamed, while the next beam's passes take at least 512 cycles.
 
 Runs
 ----
@@ -392,8 +392,8 @@ the run's last report is taken, ``cmd_ready`` is low, so commands wait. The
 configuration that the run uses (gains, ``FSTEP``, ``SSS_OFFSET``, ``DETECT`` and the
 coefficient table) is copied from the staged registers when the RUN word is
 taken, so ring writes during a run take effect at the next run. A run whose
-list is empty ends at once with no report. At the end of every run the cell
-list is cleared.
+list is empty ends at once with no report. A list in which no entry has a
+beam mask bit set is empty. At the end of every run the cell list is cleared.
 
 A RUN that is taken while a capture is in progress, or before a snapshot is
 complete, waits until the snapshot-complete flag is set.
@@ -415,6 +415,13 @@ Once the run's last pass has streamed, ``dfe_first`` only starts the capture
 and the run completes normally. While a run is still waiting for a snapshot,
 ``dfe_first`` only restarts the capture, and the run keeps waiting. A run
 whose list is empty ends at once, even before any snapshot is complete.
+
+With the RUN word taken at edge T and the snapshot complete, a ``dfe_first``
+taken at T + 1 restarts the capture, and the run waits and then runs on the
+new snapshot. From T + 2 on, ``dfe_first`` aborts the run. For a run waiting
+on a capture whose sample 16,383 is taken at edge X, ``dfe_first`` at X + 1
+or X + 2 restarts the capture and the run keeps waiting. From X + 3 on,
+``dfe_first`` aborts the run.
 
 Configuration ring
 ------------------
@@ -473,7 +480,8 @@ clears the byte position. Each ``REPLICA_DATA`` write puts a byte into the
 staging word at the next position, byte 0 into bits [7:0]. The 32nd byte
 completes the word, which is written to the SRAM in the next cycle that the
 replica feed does not read that SRAM (within two cycles), and the word
-address then advances by one, so 64 writes load one cell slot. Cell slot c
+address then advances by one, so 64 writes load one cell slot. From word 63
+the address wraps to word 0 of the same memory. Cell slot c
 holds samples 0 to 127 of its replica at word 2c and samples 128 to 255 at
 word 2c + 1. Sample n = 128 (w mod 2) + m of a word has its I sign at bit 2m
 and its Q sign at bit 2m + 1.
