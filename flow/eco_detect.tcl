@@ -162,6 +162,19 @@ proc eco_resolve {reference} {
     }
     port {
       set net [[$block findBTerm $first] getNet]
+      # An input port's own net is kept for its port buffer, so new logic joins the buffer's output.
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            foreach output [[$iterm getInst] getITerms] {
+              if {[$output isOutputSignal]} {
+                set net [$output getNet]
+              }
+            }
+            break
+          }
+        }
+      }
     }
     default {
       utl::error FLW 953 "Unknown net reference $reference."
@@ -418,7 +431,9 @@ foreach name $new_flops {
     [expr {$best_distance / 1000.0}] [$clock_net getName]]
 }
 
-# Scan: each new flop joins the chain of its nearest chained core flop, right after it
+# Scan: each new flop joins the chain of its nearest chained flop of its own domain, right after it.
+# Ring flops go into chain 7 with the ring's registers, core flops into the core's chains, and
+# neither follows a synchronizer or reset flop.
 set chains {}
 set stream [open $::env(ECO_CHAINS_IN)]
 set chain_header [gets $stream]
@@ -430,12 +445,16 @@ close $stream
 foreach name $new_flops {
   set flop [$block findInst $name]
   lassign [$flop getLocation] x y
+  set ring_flop [regexp {^u_ring\.} $name]
   set best ""
   set best_distance 1e18
   dict for {chain members} $chains {
     for {set index 0} {$index < [llength $members] - 1} {incr index} {
       set member [lindex $members $index]
-      if {[regexp {^u_ring\.|sync|^u_core_reset\.} $member]} {
+      if {[regexp {sync|^u_core_reset\.|^u_ring\.u_reset\.} $member]} {
+        continue
+      }
+      if {[regexp {^u_ring\.} $member] != $ring_flop} {
         continue
       }
       lassign [[$block findInst $member] getLocation] ox oy
@@ -529,6 +548,39 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# New cells that load nets of the release take the weakest drive of their function, so that the
+# release's paths, whose cells cannot be resized, see as little new load as can be. The repair sizes
+# them up again where their own paths need it.
+set weakened 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $start_cells $name] || [regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $master]
+      || ![regexp {^(\w+?)(x\d+\w*|xp\d+)_(ASAP7_75t_\w+)$} $master -> function drive flavour]} {
+    continue
+  }
+  set loads_release 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $start_nets [$net getName]]} {
+      set loads_release 1
+    }
+  }
+  if {!$loads_release} {
+    continue
+  }
+  foreach weaker {xp33 xp5 xp67 x1} {
+    if {"$function$weaker" eq "$function$drive"} {
+      break
+    }
+    if {[llength [get_lib_cells -quiet */${function}${weaker}_$flavour]] > 0} {
+      replace_cell [get_cells $name] ${function}${weaker}_$flavour
+      incr weakened
+      break
+    }
+  }
+}
+eco_note "New cells on nets of the release set to their weakest drive: $weakened"
 repair_design -verbose
 repair_timing -setup_margin $::env(ECO_DETECT_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 foreach inst $held {

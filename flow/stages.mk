@@ -37,7 +37,7 @@ PLACED_DEF = $(PLACED_DIR)/$(DESIGN_NAME).def
 EQUIV_DIR = $(FLOW_BUILD)/equivalence
 EARLY_DIR = $(FLOW_BUILD)/early
 
-FLOW_SCRIPTS = $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk tools/flow.mk flow/stages.mk
+FLOW_SCRIPTS = $(filter-out $(ROUTE_SCRIPTS) flow/eco_detect.tcl flow/eco_image.tcl,$(wildcard flow/*.tcl)) flow/config.mk tools/flow.mk flow/stages.mk
 comma := ,
 empty :=
 space := $(empty) $(empty)

@@ -49,7 +49,11 @@ ECO_SCRIPTS = flow/eco_detect.tcl scripts/eco/plan.py scripts/eco/netlist.py $(R
 
 # The release's registers whose always blocks the patch changes. The equivalence of the result with the
 # patched netlist at sign-off shows that no other register's logic changed.
-ECO_CHANGED_REGISTERS = u_tracking.timing_new* u_tracking.frequency_new*
+ECO_CHANGED_REGISTERS = u_tracking.timing_new* u_tracking.frequency_new* \
+  u_tracking.engine_state* u_tracking.multiply_step* u_scheduler.seed_write[$$]* u_scheduler.seed_half* \
+  u_config.byte_position* u_config.replica_request* u_ring.overrun*
+# Changed registers whose clock gate enable the patch changes too, folded into their data inputs
+ECO_FOLDED_REGISTERS = u_config.byte_position* u_tracking.multiply_step*
 # Setup margin in ps of the ECO's repair: the release aims at +19 ps at sign-off, and sign-off read
 # 1.6 ps more than the flow's extraction on release 1.2, so 25 ps leaves room for the new paths' spread.
 ECO_DETECT_SETUP_MARGIN = 25
@@ -63,12 +67,13 @@ eco: $(FINAL_GDS) $(ECO_DESIGN_JSON)
 
 $(STAMPS)/eco_plan.sha256: FORCE
 	$(call update_stamp,$(SYNTH_NETLIST) $(ECO_NETLIST) $(FINAL_DIR)/$(DESIGN_NAME).v scripts/eco/plan.py \
-	  scripts/eco/netlist.py,$(ECO_CHANGED_REGISTERS))
+	  scripts/eco/netlist.py,$(ECO_CHANGED_REGISTERS) | $(ECO_FOLDED_REGISTERS))
 
 $(ECO_EDITS): $(STAMPS)/eco_plan.sha256
 	mkdir -p $(ECO_PLAN_DIR)
 	python3 scripts/eco/plan.py --released $(SYNTH_NETLIST) --patched $(ECO_NETLIST) \
 	  --layout $(FINAL_DIR)/$(DESIGN_NAME).v --liberty $(ECO_LIBERTY) --changed $(ECO_CHANGED_REGISTERS) \
+	  --fold $(ECO_FOLDED_REGISTERS) \
 	  --out $@ --report $(ECO_PLAN_DIR)/plan.txt
 
 eco-layout: $(ECO_FINAL_GDS)

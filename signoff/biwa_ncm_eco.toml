@@ -1,5 +1,6 @@
-# Sign-off configuration of release 1.3: the DETECT change as an ECO on release 1.2's routed database.
-# It keeps release 1.2's names, and its design is the patched copy that make writes into the build.
+# Sign-off configuration of release 1.4: the DETECT change and the mend of the core reset as one ECO on
+# release 1.2's routed database. It keeps release 1.2's names, and its design is the patched copy that
+# make writes into the build.
 include = "signoff/biwa_ncm.limits.toml"
 name = "biwa_ncm"
 design = "build/eco/src/design.json"
@@ -51,8 +52,9 @@ reason = "scan flops are swapped in after the floorplan and stitched into eight 
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.capturing", "u_capture.complete", "u_scheduler.run_active", "u_config.ring_acknowledge", "u_ring.request"]
-reason = "STATUS bits into the ring domain and the four-phase request and acknowledge, each through two flops"
+from = ["u_capture.capturing", "u_capture.complete", "u_scheduler.run_active", "u_config.ring_acknowledge", "u_ring.request",
+  "u_config.ring_lost", "u_ring.u_lost_sync.sync_out"]
+reason = "STATUS bits into the ring domain, the four-phase request and acknowledge, and the core's lost flag and the ring's copy of it handed back, each through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,17 +84,17 @@ scheme = "qualified"
 from = ["u_ring.request_data", "u_ring.request_address"]
 reason = "held stable by the ring side from before its request rises until the acknowledge falls; the core takes them on the synchronized request's rising edge"
 
-# Targets of the ECO on the frozen check's figures, with bounds derived from the patch (doc/eco.rst).
-# Added: the plan's 336 cells (269 of the patched cones, 34 of the hold multiplexers that stand for the
-# clock gates of the new staged registers, 33 flops) and at most one repair buffer for every three.
+# Targets of the ECO on the frozen check's figures, with bounds derived from the plan (doc/eco.rst).
+# Added: the plan's 403 cells (364 of the patched cones and of the hold multiplexers that stand for new
+# clock gates, 39 flops) and at most one repair buffer for every three.
 [[goal]]
 figure = "cells_added"
-max = 448
+max = 537
 
-# Removed: the 205 cells of release 1.2 that only the changed registers' old data inputs read
+# Removed: the 270 cells of release 1.2 that only the changed registers' old data inputs read
 [[goal]]
 figure = "cells_removed"
-max = 205
+max = 270
 
 # Start cells are kept from resizing, and none moves.
 [[goal]]
@@ -103,23 +105,24 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Rerouted: the 798 nets that the plan names, the scan, scan-enable and clock nets of the 33 new flops
-# (at most 99), and two nets for each of the 112 repair buffers that the added bound allows
+# Rerouted: the 962 nets that the plan names, the scan, scan-enable and clock nets of the 39 new flops
+# (at most 117), and two nets for each of the 134 repair buffers that the added bound allows
 [[goal]]
 figure = "nets_rerouted"
-max = 1121
+max = 1347
 
 # Release 1.2's final layout is frozen but for the ECO's cells and wires.
 [frozen]
 start = "$release/final/biwa_ncm.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the DETECT change is a functional ECO on release 1.2's routed database"
+reason = "the DETECT change and the core reset mend are one functional ECO on release 1.2's routed database"
 # except: begin, written by scripts/eco/frozen_except.py
-# The 187 gates of the old cones of u_tracking.timing_new and u_tracking.frequency_new, and
-# of the repair buffers on them, that drove nothing once those registers took their new cones
-# and were swept. The placement item counts each as a removed start cell.
+# The 213 gates of the changed registers' old cones, and of the repair buffers on them,
+# that drove nothing once those registers took their new cones and were swept. The placement
+# item counts each as a removed start cell.
 except = [
-  "_101700_",
+  "_101635_",
+  "_102318_",
   "_102418_",
   "_102419_",
   "_102420_",
@@ -141,16 +144,19 @@ except = [
   "_102436_",
   "_102437_",
   "_102923_",
+  "_103171_",
+  "_103218_",
+  "_103220_",
   "_103368_",
   "_103369_",
   "_103370_",
-  "_103381_",
   "_103383_",
   "_103385_",
-  "_103387_",
   "_103388_",
   "_103389_",
+  "_103391_",
   "_103393_",
+  "_122994_",
   "_123360_",
   "_123361_",
   "_123362_",
@@ -187,6 +193,10 @@ except = [
   "_123393_",
   "_123394_",
   "_123395_",
+  "_123742_",
+  "_123743_",
+  "_123744_",
+  "_123745_",
   "_124644_",
   "_124645_",
   "_124646_",
@@ -273,6 +283,9 @@ except = [
   "_125362_",
   "_125363_",
   "_125364_",
+  "_125739_",
+  "_126055_",
+  "_126071_",
   "_136486_",
   "_136487_",
   "_136488_",
@@ -282,6 +295,20 @@ except = [
   "_136492_",
   "_136493_",
   "_136494_",
+  "_136590_",
+  "_136591_",
+  "_136592_",
+  "_136593_",
+  "_136594_",
+  "_136702_",
+  "_136703_",
+  "_136704_",
+  "_136705_",
+  "_136706_",
+  "_136732_",
+  "_136760_",
+  "_136860_",
+  "_136861_",
   "_136984_",
   "_136985_",
   "_136986_",
@@ -304,10 +331,11 @@ except = [
   "hold10207",
   "rebuffer1495",
   "rebuffer2164",
+  "rebuffer2966",
   "rebuffer6471",
   "rebuffer6719",
-# The 33 new flops (staged and active DETECT, and the tracking engine's hold), each a new
-# leaf on the gated clock of the registers beside it. The clock-tree item counts each as an added sink.
+# The 39 new flops, each a new leaf on the clock of the registers beside it. The
+# clock-tree item counts each as an added sink.
   "u_config.detect[0]$_DFFE_PP_",
   "u_config.detect[10]$_DFFE_PP_",
   "u_config.detect[11]$_DFFE_PP_",
@@ -324,6 +352,8 @@ except = [
   "u_config.detect[7]$_DFFE_PP_",
   "u_config.detect[8]$_DFFE_PP_",
   "u_config.detect[9]$_DFFE_PP_",
+  "u_config.replica_selected$_DFFE_PP_",
+  "u_config.ring_lost$_DFFE_PP_",
   "u_config.staged_detect[0]$_DFFE_PP_",
   "u_config.staged_detect[10]$_DFFE_PP_",
   "u_config.staged_detect[11]$_DFFE_PP_",
@@ -340,6 +370,10 @@ except = [
   "u_config.staged_detect[7]$_DFFE_PP_",
   "u_config.staged_detect[8]$_DFFE_PP_",
   "u_config.staged_detect[9]$_DFFE_PP_",
+  "u_config.u_lost_seen_sync.meta$_DFF_P_",
+  "u_config.u_lost_seen_sync.sync_out$_DFF_P_",
+  "u_ring.u_lost_sync.meta$_DFF_P_",
+  "u_ring.u_lost_sync.sync_out$_DFF_P_",
   "u_tracking.hold$_DFFE_PP_",
 ]
 # except: end

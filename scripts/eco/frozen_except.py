@@ -29,13 +29,13 @@ def main():
         sys.exit("the ECO's reports list no swept cell or no new flop")
 
     lines = [BEGIN,
-             f"# The {len(swept)} gates of the old cones of u_tracking.timing_new and u_tracking.frequency_new, and",
-             "# of the repair buffers on them, that drove nothing once those registers took their new cones",
-             "# and were swept. The placement item counts each as a removed start cell.",
+             f"# The {len(swept)} gates of the changed registers' old cones, and of the repair buffers on them,",
+             "# that drove nothing once those registers took their new cones and were swept. The placement",
+             "# item counts each as a removed start cell.",
              "except = ["]
     lines += [f"  {quoted(name)}," for name in sorted(swept)]
-    lines += [f"# The {len(flops)} new flops (staged and active DETECT, and the tracking engine's hold), each a new",
-              "# leaf on the gated clock of the registers beside it. The clock-tree item counts each as an added sink."]
+    lines += [f"# The {len(flops)} new flops, each a new leaf on the clock of the registers beside it. The",
+              "# clock-tree item counts each as an added sink."]
     lines += [f"  {quoted(name)}," for name in sorted(flops)]
     lines += ["]", END]
 

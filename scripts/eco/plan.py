@@ -107,6 +107,8 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist written from the routed database")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--changed", nargs="+", required=True, help="patterns of the changed registers")
+    parser.add_argument("--fold", nargs="*", default=[],
+                        help="patterns of the changed registers whose clock gate enable changes too")
     parser.add_argument("--out", required=True, help="Tcl file of the edits")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -258,6 +260,40 @@ def main():
         folded[flop] = enables
         for enable in enables:
             work.append(enable)
+
+    # A changed register whose clock gate enable the patch changes too keeps its gate of the database,
+    # and the patched gate's enable is folded into its data input like a new flop's. The database's
+    # gate must then be open whenever the new one is, which the equivalence check of the result with
+    # the patched netlist shows. Synthesis rebuilds enables all over the design, so these registers are
+    # named like the changed ones.
+    layout_driver_of = layout.drivers(directions)
+
+    def layout_gate(instance):
+        net = layout.pins[instance]["CLK"]
+        while net in layout_driver_of and layout_driver_of[net][0] != "port":
+            driver = layout_driver_of[net][0]
+            master = layout.cells[driver]
+            if master.startswith("ICG"):
+                return driver
+            if not master.startswith(("BUF", "CKINV", "INV")):
+                return None
+            net = layout.pins[driver]["A"]
+        return None
+
+    for instance, _, _ in register_edits:
+        if not any(fnmatch.fnmatchcase(instance, pattern) for pattern in arguments.fold):
+            continue
+        source = new.driver.get(patched.pins[instance]["CLK"])
+        if source is None or source[0] == "port" or not patched.cells[source[0]].startswith("ICG"):
+            sys.exit(f"the changed register {instance} has no clock gate in the patched netlist to fold")
+        if not any(fnmatch.fnmatchcase(instance, pattern) for pattern in arguments.fold):
+            continue
+        gate = layout_gate(instance)
+        if gate is None:
+            sys.exit(f"the changed register {instance} has a new clock gate but none in the database")
+        folded[instance] = [patched.pins[source[0]]["ENA"]]
+        work.append(patched.pins[source[0]]["ENA"])
+        work.append(patched.pins[instance]["QN"])
     while work:
         net = work.pop()
         if net in new_nets or net in reuse:
@@ -278,8 +314,9 @@ def main():
     # flop sits under the gate above it: D = EN ? D' : Q, as AOI22(EN, !D', !EN, QN).
     extra_cells = []
     data_of = {flop: patched.pins[flop]["D"] for flop in new_flops}
+    data_of.update({instance: net for instance, _, net in register_edits})
     inverted = {}
-    for flop in sorted(new_flops):
+    for flop in sorted(folded):
         if not folded[flop]:
             continue
         if len(folded[flop]) > 1:
@@ -298,6 +335,7 @@ def main():
         extra_cells.append(("AOI22xp5_ASAP7_75t_L", {"A1": enable, "A2": data_inverted, "B1": inverted[enable],
                                                       "B2": patched.pins[flop]["QN"], "Y": held}))
         data_of[flop] = held
+    register_edits = [(instance, pin, data_of[instance]) for instance, pin, _ in register_edits]
     for index, (master, pins) in enumerate(extra_cells):
         name = f"eco_hold_mux_{index}"
         new_cells[name] = master
@@ -337,6 +375,8 @@ def main():
         for flop in new_flops:
             report.write(f"flop {flop} clock beside {clock_of[flop][0]} ({len(clock_of[flop])} siblings), "
                          f"enables folded {len(folded[flop])}\n")
+        for instance in sorted(set(folded) - set(new_flops)):
+            report.write(f"changed register {instance} keeps its clock gate, enables folded {len(folded[instance])}\n")
     print(open(arguments.report).read().split("\n")[0])
     print(f"cells copied {len(new_cells) - len(new_flops)}, new flops {len(new_flops)}, nets reused {len(reuse)}")
 
