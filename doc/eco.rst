@@ -1,29 +1,46 @@
-Biwa-NCM release 1.3 ECO
-========================
+Biwa-NCM release 1.3 and 1.4 ECO
+================================
 
 Release 1.3 adds the detection threshold ``DETECT`` ("Biwa-NCM
-specification", Detection threshold) to release 1.2 as a functional ECO. The
-change came after release 1.2, so release 1.2 stays as it is: its RTL, SRAM
-models, testbench and reference model are frozen, ``make`` still builds its
-database from them, and the ECO is a script that runs on that database. The
-change itself is three patches in ``eco/``, which ``make eco-sources``
-applies to copies in ``build/eco/src``:
+specification", Detection threshold) to release 1.2 as a functional ECO, and
+release 1.4 mends two faults of the core reset on top of it: every core reset
+and every dropped replica byte now sets ``overrun``, and a context update
+writes both of its words or neither ("Biwa-NCM specification", Configuration
+ring and Power-up). The changes came after release 1.2, so release 1.2 stays
+as it is: its RTL, SRAM models, testbench and reference model are frozen,
+``make`` still builds its database from them, and the ECO is a script that
+runs on that database. Both changes go into one ECO on release 1.2's
+database, so that the layout is redone once. The changes themselves are six
+patches in ``eco/``, which ``make eco-sources`` applies in this order to
+copies in ``build/eco/src``:
 
-==================  ==========================================================================
-Patch               Change
-==================  ==========================================================================
-``rtl.patch``       the staged ``DETECT`` bytes at 0x05 and 0x06, cleared by the core reset, its
-                    active copy taken at RUN, and the tracking engine's ``hold`` register
-``model.patch``     the reference model's ``DETECT`` and hold rule
-``tb.patch``        the ``DETECT`` cases, inside the existing bench runs
-==================  ==========================================================================
+======================  ======================================================================
+Patch                   Change
+======================  ======================================================================
+``rtl.patch``           the staged ``DETECT`` bytes at 0x05 and 0x06, cleared by the core reset,
+                        its active copy taken at RUN, and the tracking engine's ``hold``
+                        register
+``model.patch``         the reference model's ``DETECT`` and hold rule
+``tb.patch``            the ``DETECT`` cases, inside the existing bench runs
+``reset_rtl.patch``     release 1.4: the core's lost flag and its two synchronizers, the ring's
+                        ``overrun`` held by it, the replica staging's word selection, and the
+                        second context write of a SEED and of the tracking engine kept in
+                        reset
+``reset_model.patch``   release 1.4: the reference model's replica word selection
+``reset_tb.patch``      release 1.4: the ``overrun`` rules and the reset cases of the mend
+======================  ======================================================================
 
 In the RTL the hold decision is a register of its own, set in the tracking
 engine's PREPARE state from M[34:19] < ``DETECT``, so the timing and
 frequency updates of the MULTIPLY state only gain a multiplexer that takes t
-and f. Only ``u_tracking.timing_new`` and ``u_tracking.frequency_new`` among
-release 1.2's registers change their logic, and 33 flops are new: 16 staged
-and 16 active ``DETECT`` bits and ``hold``.
+and f. Release 1.4 changes the logic of the tracking engine's
+``engine_state`` and ``multiply_step``, the scheduler's ``seed_write`` and
+``seed_half``, the configuration unit's ``byte_position`` and
+``replica_request`` and the ring's ``overrun``. With ``timing_new`` and
+``frequency_new`` of release 1.3, these are release 1.2's changed registers.
+39 flops are new: 16 staged and 16 active ``DETECT`` bits and ``hold``
+(release 1.3), and the lost flag, the replica word selection and the two
+flops of each of the flag's two synchronizers (release 1.4).
 
 How the ECO works
 -----------------
@@ -50,9 +67,14 @@ the patched netlist, so it sits behind the same clock gates as its unit. Where
 synthesis gave new flops a clock gate of their own, which the staged
 ``DETECT`` bytes have, the gate's enable becomes a hold multiplexer at each
 flop's data input (an ``AOI22`` with two inverters) and the flop hangs on the
-clock above that gate, the configuration unit's write gate. The plan writes
-these edits as a Tcl file of ``eco_cell``, ``eco_flop`` and ``eco_reconnect``
-lines.
+clock above that gate, the configuration unit's write gate. Two changed
+registers, ``byte_position`` and ``multiply_step``, sit behind clock gates
+whose enable the patch changes too. They are named in ``flow/stages_eco.mk``
+(``ECO_FOLDED_REGISTERS``), keep their gates of the database, and take the
+patched gate's enable through the same hold multiplexer at their data
+inputs. This is sound because the old gate is open whenever the new one is,
+and sign-off's equivalence check proves it. The plan writes these edits as
+a Tcl file of ``eco_cell``, ``eco_flop`` and ``eco_reconnect`` lines.
 
 The ECO script (``flow/eco_detect.tcl``) then runs on release 1.2's final
 database and saves a database after each stage:
@@ -66,7 +88,8 @@ Database            Stage
                     legalized with every start cell locked; inputs on buffered nets move to
                     the nearest buffer of that net; each new flop takes the clock leaf of its
                     nearest register on the same gate and joins the scan chain of its nearest
-                    core flop, right after it, with that flop's scan enable
+                    flop of its own domain (chain 7 for ring flops), right after it, with that
+                    flop's scan enable
 ``eco_3_route``     new routes for the changed nets, incremental global and detailed routing
 ``eco_4_repair``    repair of slew, capacitance, setup and hold on the extracted wires, with
                     every start cell kept from resizing, then new routes for the nets it changed
@@ -101,14 +124,19 @@ The ECO's own targets bound the frozen check's figures:
 ==================  =====  ========================================================================
 Figure              Bound  Derivation
 ==================  =====  ========================================================================
-``cells_added``     448    the plan's 336 cells (269 of the cones, 34 of the hold multiplexers, 33
+``cells_added``     570    the plan's 428 cells (335 of the cones, 54 of the hold multiplexers, 39
                            flops) and at most one repair buffer for every three of them
-``cells_removed``   205    release 1.2's cells that only the changed registers' old data inputs
+``cells_removed``   233    release 1.2's cells that only the changed registers' old data inputs
                            read, directly or through each other (the plan counts them); cells
                            whose nets the new cones reuse stay
 ``cells_resized``   0      start cells are kept from resizing
 ``cells_moved``     0      start cells are locked during legalization
-``nets_rerouted``   1,121  the 798 nets that the plan names, the scan, scan-enable and clock nets
-                           of the 33 new flops (at most 99), and two nets for each of the 112
-                           repair buffers that the bound of added cells allows
+``nets_rerouted``   1,416  the 1,015 nets that the plan names (429 new, 197 reused, and one for
+                           each of the 389 copied cells, counted as for release 1.3), the scan,
+                           scan-enable and clock nets of the 39 new flops (at most 117), and two
+                           nets for each of the 142 repair buffers that the bound of added cells
+                           allows
 ==================  =====  ========================================================================
+
+Release 1.3 alone had bounds of 448, 205, 0, 0 and 1,121 from a plan of 336
+cells and 798 nets.

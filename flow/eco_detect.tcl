@@ -410,22 +410,39 @@ foreach name $new_cells {
 }
 eco_note "Inputs moved to a nearer copy of a buffered net: $rehooked"
 
-# New flops take the gated clock leaf of their nearest register on the same gate.
+# New flops take the gated clock leaf of their nearest register on the same gate. A leaf takes at most
+# as many new sinks as it had, since its driver, which the ECO cannot resize, was sized for those; the
+# next nearest register's leaf takes the rest.
+set added_sinks {}
 foreach name $new_flops {
   set flop [$block findInst $name]
   lassign [$flop getLocation] x y
-  set best ""
-  set best_distance 1e18
+  set candidates {}
   foreach sibling [dict get $clock_siblings $name] {
     set other [eco_find_inst $sibling]
     lassign [$other getLocation] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$distance < $best_distance} {
+    lappend candidates [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  lassign [lindex $candidates 0] best_distance best
+  foreach candidate $candidates {
+    lassign $candidate distance other
+    set net [[$other findITerm CLK] getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr sinks
+      }
+    }
+    set added [expr {[dict exists $added_sinks [$net getName]] ? [dict get $added_sinks [$net getName]] : 0}]
+    if {$sinks - $added > $added} {
       set best_distance $distance
       set best $other
+      break
     }
   }
   set clock_net [[$best findITerm CLK] getNet]
+  dict incr added_sinks [$clock_net getName]
   [$flop findITerm CLK] connect $clock_net
   eco_note [format "clock of %s from %s, %.1f um away, on %s" $name [$best getName] \
     [expr {$best_distance / 1000.0}] [$clock_net getName]]
@@ -548,39 +565,6 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-# New cells that load nets of the release take the weakest drive of their function, so that the
-# release's paths, whose cells cannot be resized, see as little new load as can be. The repair sizes
-# them up again where their own paths need it.
-set weakened 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $start_cells $name] || [regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $master]
-      || ![regexp {^(\w+?)(x\d+\w*|xp\d+)_(ASAP7_75t_\w+)$} $master -> function drive flavour]} {
-    continue
-  }
-  set loads_release 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $start_nets [$net getName]]} {
-      set loads_release 1
-    }
-  }
-  if {!$loads_release} {
-    continue
-  }
-  foreach weaker {xp33 xp5 xp67 x1} {
-    if {"$function$weaker" eq "$function$drive"} {
-      break
-    }
-    if {[llength [get_lib_cells -quiet */${function}${weaker}_$flavour]] > 0} {
-      replace_cell [get_cells $name] ${function}${weaker}_$flavour
-      incr weakened
-      break
-    }
-  }
-}
-eco_note "New cells on nets of the release set to their weakest drive: $weakened"
 repair_design -verbose
 repair_timing -setup_margin $::env(ECO_DETECT_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 foreach inst $held {

@@ -85,16 +85,16 @@ from = ["u_ring.request_data", "u_ring.request_address"]
 reason = "held stable by the ring side from before its request rises until the acknowledge falls; the core takes them on the synchronized request's rising edge"
 
 # Targets of the ECO on the frozen check's figures, with bounds derived from the plan (doc/eco.rst).
-# Added: the plan's 403 cells (364 of the patched cones and of the hold multiplexers that stand for new
-# clock gates, 39 flops) and at most one repair buffer for every three.
+# Added: the plan's 428 cells (335 of the patched cones, 54 of the hold multiplexers that stand for the
+# new and changed clock gates, 39 flops) and at most one repair buffer for every three.
 [[goal]]
 figure = "cells_added"
-max = 537
+max = 570
 
-# Removed: the 270 cells of release 1.2 that only the changed registers' old data inputs read
+# Removed: the 233 cells of release 1.2 that only the changed registers' old data inputs read
 [[goal]]
 figure = "cells_removed"
-max = 270
+max = 233
 
 # Start cells are kept from resizing, and none moves.
 [[goal]]
@@ -105,11 +105,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Rerouted: the 962 nets that the plan names, the scan, scan-enable and clock nets of the 39 new flops
-# (at most 117), and two nets for each of the 134 repair buffers that the added bound allows
+# Rerouted: the 1,015 nets that the plan names, the scan, scan-enable and clock nets of the 39 new flops
+# (at most 117), and two nets for each of the 142 repair buffers that the added bound allows
 [[goal]]
 figure = "nets_rerouted"
-max = 1347
+max = 1416
 
 # Release 1.2's final layout is frozen but for the ECO's cells and wires.
 [frozen]
