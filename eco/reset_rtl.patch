@@ -180,16 +180,30 @@
  
 --- a/rtl/ncm_scheduler.sv
 +++ b/rtl/ncm_scheduler.sv
-@@ -237,16 +237,17 @@
+@@ -108,6 +108,7 @@
+   logic [6:0]  seed_beam;
+   logic [17:0] seed_timing;
+   logic        seed_half;
++  logic        reset_previous;
+   logic [6:0]  seed_write_beam;
+   logic [41:0] seed_write_word;
+ 
+@@ -237,16 +238,23 @@
    end
  
    // Each SEED writes both context words in the two cycles after its second word, so back-to-back
 -  // SEEDs never overlap.
-+  // SEEDs never overlap. Once the first word is written the second follows even in reset, so that a
-+  // SEED writes both words or neither: the word, beam and address registers have no reset.
++  // SEEDs never overlap. A first word written at the reset's first edge is followed by the second,
++  // so that a SEED writes both words or neither: the word, beam and address registers have no reset.
++  // Only the first reset edge can find a SEED half written, and from the second on the reset alone
++  // decides, which also brings unknown start states to idle.
    always_ff @(posedge clk) begin
 -    if (reset) begin
-+    if (seed_write && !seed_half) begin
++    reset_previous <= reset;
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset && !reset_previous && seed_write && !seed_half) begin
 +      seed_half <= 1'b1;
 +    end else if (reset) begin
        seed_write <= 1'b0;
@@ -204,18 +218,32 @@
        seed_half <= 1'b0;
 --- a/rtl/ncm_tracking.sv
 +++ b/rtl/ncm_tracking.sv
-@@ -224,8 +224,15 @@
+@@ -87,6 +87,7 @@
+ 
+   // update engine
+   engine_state_t engine_state;
++  logic          reset_previous;
+   logic        engine_slot;
+   logic [3:0]  multiply_step;
+   logic [34:0] measurement;
+@@ -224,8 +225,21 @@
    end
  
    // engine sequence
-+  // Once the timing word is written, the engine goes on to write the RSRP word even in reset, so that
-+  // a beam's context holds either its old words or the whole update. The operands and results that
-+  // the RSRP word takes have no reset, and the engine's clock gate is open in reset.
++  // A timing word written at the reset's first edge is followed by the RSRP word, so that a beam's
++  // context holds either its old words or the whole update. The RSRP word waits in reset only while a
++  // SEED writes, which ends within two cycles. The operands and results that it takes have no reset,
++  // and the engine's clock gate is open in reset. From the second reset edge on nothing else holds
++  // the state, which also brings unknown start states to idle.
    always_ff @(posedge clk) begin
 -    if (reset) begin
-+    if (reset && engine_state == ENGINE_WRITE_TIMING && engine_grant) begin
++    reset_previous <= reset;
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset && !reset_previous && engine_state == ENGINE_WRITE_TIMING && engine_grant) begin
 +      engine_state <= ENGINE_WRITE_RSRP;
-+    end else if (reset && engine_state == ENGINE_WRITE_RSRP && !engine_grant) begin
++    end else if (reset && engine_state == ENGINE_WRITE_RSRP && seed_write) begin
 +      engine_state <= ENGINE_WRITE_RSRP;
 +    end else if (reset) begin
        engine_state <= ENGINE_IDLE;
