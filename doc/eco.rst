@@ -124,17 +124,17 @@ The ECO's own targets bound the frozen check's figures:
 ==================  =====  ========================================================================
 Figure              Bound  Derivation
 ==================  =====  ========================================================================
-``cells_added``     570    the plan's 428 cells (335 of the cones, 54 of the hold multiplexers, 39
+``cells_added``     577    the plan's 433 cells (338 of the cones, 54 of the hold multiplexers, 41
                            flops) and at most one repair buffer for every three of them
 ``cells_removed``   233    release 1.2's cells that only the changed registers' old data inputs
                            read, directly or through each other (the plan counts them); cells
                            whose nets the new cones reuse stay
 ``cells_resized``   0      start cells are kept from resizing
 ``cells_moved``     0      start cells are locked during legalization
-``nets_rerouted``   1,416  the 1,015 nets that the plan names (429 new, 197 reused, and one for
-                           each of the 389 copied cells, counted as for release 1.3), the scan,
-                           scan-enable and clock nets of the 39 new flops (at most 117), and two
-                           nets for each of the 142 repair buffers that the bound of added cells
+``nets_rerouted``   1,444  the 1,033 nets that the plan names (434 new, 207 reused, and one for
+                           each of the 392 copied cells, counted as for release 1.3), the scan,
+                           scan-enable and clock nets of the 41 new flops (at most 123), and two
+                           nets for each of the 144 repair buffers that the bound of added cells
                            allows
 ==================  =====  ========================================================================
 

@@ -85,11 +85,11 @@ from = ["u_ring.request_data", "u_ring.request_address"]
 reason = "held stable by the ring side from before its request rises until the acknowledge falls; the core takes them on the synchronized request's rising edge"
 
 # Targets of the ECO on the frozen check's figures, with bounds derived from the plan (doc/eco.rst).
-# Added: the plan's 428 cells (335 of the patched cones, 54 of the hold multiplexers that stand for the
-# new and changed clock gates, 39 flops) and at most one repair buffer for every three.
+# Added: the plan's 433 cells (338 of the patched cones, 54 of the hold multiplexers that stand for the
+# new and changed clock gates, 41 flops) and at most one repair buffer for every three.
 [[goal]]
 figure = "cells_added"
-max = 570
+max = 577
 
 # Removed: the 233 cells of release 1.2 that only the changed registers' old data inputs read
 [[goal]]
@@ -105,11 +105,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Rerouted: the 1,015 nets that the plan names, the scan, scan-enable and clock nets of the 39 new flops
-# (at most 117), and two nets for each of the 142 repair buffers that the added bound allows
+# Rerouted: the 1,033 nets that the plan names, the scan, scan-enable and clock nets of the 41 new flops
+# (at most 123), and two nets for each of the 144 repair buffers that the added bound allows
 [[goal]]
 figure = "nets_rerouted"
-max = 1416
+max = 1444
 
 # Release 1.2's final layout is frozen but for the ECO's cells and wires.
 [frozen]
@@ -117,11 +117,10 @@ start = "$release/final/biwa_ncm.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the DETECT change and the core reset mend are one functional ECO on release 1.2's routed database"
 # except: begin, written by scripts/eco/frozen_except.py
-# The 213 gates of the changed registers' old cones, and of the repair buffers on them,
+# The 210 gates of the changed registers' old cones, and of the repair buffers on them,
 # that drove nothing once those registers took their new cones and were swept. The placement
 # item counts each as a removed start cell.
 except = [
-  "_101635_",
   "_102318_",
   "_102418_",
   "_102419_",
@@ -145,16 +144,14 @@ except = [
   "_102437_",
   "_102923_",
   "_103171_",
-  "_103218_",
-  "_103220_",
   "_103368_",
   "_103369_",
   "_103370_",
   "_103383_",
   "_103385_",
+  "_103387_",
   "_103388_",
   "_103389_",
-  "_103391_",
   "_103393_",
   "_122994_",
   "_123360_",
@@ -334,7 +331,7 @@ except = [
   "rebuffer2966",
   "rebuffer6471",
   "rebuffer6719",
-# The 39 new flops, each a new leaf on the clock of the registers beside it. The
+# The 41 new flops, each a new leaf on the clock of the registers beside it. The
 # clock-tree item counts each as an added sink.
   "u_config.detect[0]$_DFFE_PP_",
   "u_config.detect[10]$_DFFE_PP_",
@@ -374,6 +371,8 @@ except = [
   "u_config.u_lost_seen_sync.sync_out$_DFF_P_",
   "u_ring.u_lost_sync.meta$_DFF_P_",
   "u_ring.u_lost_sync.sync_out$_DFF_P_",
+  "u_scheduler.reset_previous$_SDFF_PP0_",
   "u_tracking.hold$_DFFE_PP_",
+  "u_tracking.reset_previous$_SDFF_PP0_",
 ]
 # except: end

@@ -118,6 +118,24 @@ def main():
     released = netlist.Netlist(arguments.released)
     patched = netlist.Netlist(arguments.patched)
     layout = netlist.Netlist(arguments.layout)
+    # Synthesis names a register after its cell type too ($_DFF_P_, $_SDFF_PP0_ and so on), and a
+    # changed reset or enable can change that suffix. A patched register that the database lacks under
+    # its own name, while exactly one register of the database shares its name up to the suffix, is
+    # that register, and takes the database's name.
+    layout_registers = {}
+    for instance, master in layout.cells.items():
+        if is_register(master):
+            layout_registers.setdefault(instance.split("$")[0], []).append(instance)
+    renamed = {}
+    for instance, master in list(patched.cells.items()):
+        if not is_register(master) or instance in layout.cells:
+            continue
+        twins = layout_registers.get(instance.split("$")[0], [])
+        if len(twins) == 1 and twins[0] not in patched.cells:
+            renamed[instance] = twins[0]
+    for instance, name in renamed.items():
+        patched.cells[name] = patched.cells.pop(instance)
+        patched.pins[name] = patched.pins.pop(instance)
     old = Cones(released, directions)
     new = Cones(patched, directions)
 
@@ -367,6 +385,8 @@ def main():
 
     with open(arguments.report, "w") as report:
         report.write(f"released cells that only the changed registers' old inputs read {len(dead)}\n")
+        for instance, name in sorted(renamed.items()):
+            report.write(f"renamed register {instance} is {name}\n")
         report.write(f"endpoints changed {len([c for c in changed if c[1] == 'changed'])}, new {len([c for c in changed if c[1] == 'new'])}\n")
         for (kind, instance, pin), status in changed:
             report.write(f"{status} {kind} {instance} {pin}\n")
