@@ -38,9 +38,14 @@ and f. Release 1.4 changes the logic of the tracking engine's
 ``seed_half``, the configuration unit's ``byte_position`` and
 ``replica_request`` and the ring's ``overrun``. With ``timing_new`` and
 ``frequency_new`` of release 1.3, these are release 1.2's changed registers.
-39 flops are new: 16 staged and 16 active ``DETECT`` bits and ``hold``
-(release 1.3), and the lost flag, the replica word selection and the two
-flops of each of the flag's two synchronizers (release 1.4).
+41 flops are new: 16 staged and 16 active ``DETECT`` bits and ``hold``
+(release 1.3), and the lost flag, the replica word selection, the two flops
+of each of the flag's two synchronizers and a copy of the reset one cycle
+late in the scheduler and in the tracking engine (release 1.4). Synthesis
+names a register after its cell type too, and the mended ``seed_half``
+changes its suffix, so the plan takes a patched register that the database
+lacks for the one register of the database that shares its name up to the
+suffix.
 
 How the ECO works
 -----------------
