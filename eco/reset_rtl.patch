@@ -188,7 +188,7 @@
    logic [6:0]  seed_write_beam;
    logic [41:0] seed_write_word;
  
-@@ -237,16 +238,23 @@
+@@ -237,9 +238,18 @@
    end
  
    // Each SEED writes both context words in the two cycles after its second word, so back-to-back
@@ -209,13 +209,6 @@
        seed_write <= 1'b0;
        seed_half <= 1'b0;
      end else if (seed_second_word) begin
-       seed_write <= 1'b1;
-       seed_half <= 1'b0;
--    end else if (seed_write && !seed_half) begin
--      seed_half <= 1'b1;
-     end else begin
-       seed_write <= 1'b0;
-       seed_half <= 1'b0;
 --- a/rtl/ncm_tracking.sv
 +++ b/rtl/ncm_tracking.sv
 @@ -87,6 +87,7 @@
