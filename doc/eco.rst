@@ -66,7 +66,8 @@ each changed register's data input and each new flop, the plan copies the
 patched netlist's cone back to registers, macros and ports, or to a net that
 release 1.2 already has. A net counts as already there when its structure
 down to named registers is the same in both synthesized netlists and the
-routed database still has it with the same driver, which keeps 158 nets. A
+routed database still has it with the same driver and, seen through
+buffers, the same structure, which keeps 210 nets. A
 new flop takes the gated clock of the registers that share its clock net in
 the patched netlist, so it sits behind the same clock gates as its unit. Where
 synthesis gave new flops a clock gate of their own, which the staged
@@ -129,17 +130,17 @@ The ECO's own targets bound the frozen check's figures:
 ==================  =====  ========================================================================
 Figure              Bound  Derivation
 ==================  =====  ========================================================================
-``cells_added``     577    the plan's 433 cells (338 of the cones, 54 of the hold multiplexers, 41
+``cells_added``     600    the plan's 450 cells (355 of the cones, 54 of the hold multiplexers, 41
                            flops) and at most one repair buffer for every three of them
 ``cells_removed``   233    release 1.2's cells that only the changed registers' old data inputs
                            read, directly or through each other (the plan counts them); cells
                            whose nets the new cones reuse stay
 ``cells_resized``   0      start cells are kept from resizing
 ``cells_moved``     0      start cells are locked during legalization
-``nets_rerouted``   1,444  the 1,033 nets that the plan names (434 new, 207 reused, and one for
-                           each of the 392 copied cells, counted as for release 1.3), the scan,
+``nets_rerouted``   1,493  the 1,070 nets that the plan names (451 new, 210 reused, and one for
+                           each of the 409 copied cells, counted as for release 1.3), the scan,
                            scan-enable and clock nets of the 41 new flops (at most 123), and two
-                           nets for each of the 144 repair buffers that the bound of added cells
+                           nets for each of the 150 repair buffers that the bound of added cells
                            allows
 ==================  =====  ========================================================================
 

@@ -85,11 +85,11 @@ from = ["u_ring.request_data", "u_ring.request_address"]
 reason = "held stable by the ring side from before its request rises until the acknowledge falls; the core takes them on the synchronized request's rising edge"
 
 # Targets of the ECO on the frozen check's figures, with bounds derived from the plan (doc/eco.rst).
-# Added: the plan's 433 cells (338 of the patched cones, 54 of the hold multiplexers that stand for the
+# Added: the plan's 450 cells (355 of the patched cones, 54 of the hold multiplexers that stand for the
 # new and changed clock gates, 41 flops) and at most one repair buffer for every three.
 [[goal]]
 figure = "cells_added"
-max = 577
+max = 600
 
 # Removed: the 233 cells of release 1.2 that only the changed registers' old data inputs read
 [[goal]]
@@ -105,11 +105,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Rerouted: the 1,033 nets that the plan names, the scan, scan-enable and clock nets of the 41 new flops
-# (at most 123), and two nets for each of the 144 repair buffers that the added bound allows
+# Rerouted: the 1,070 nets that the plan names, the scan, scan-enable and clock nets of the 41 new flops
+# (at most 123), and two nets for each of the 150 repair buffers that the added bound allows
 [[goal]]
 figure = "nets_rerouted"
-max = 1444
+max = 1493
 
 # Release 1.2's final layout is frozen but for the ECO's cells and wires.
 [frozen]
@@ -121,6 +121,8 @@ reason = "the DETECT change and the core reset mend are one functional ECO on re
 # that drove nothing once those registers took their new cones and were swept. The placement
 # item counts each as a removed start cell.
 except = [
+  "_101635_",
+  "_101700_",
   "_102318_",
   "_102418_",
   "_102419_",
@@ -144,10 +146,8 @@ except = [
   "_102437_",
   "_102923_",
   "_103171_",
-  "_103368_",
   "_103369_",
   "_103370_",
-  "_103383_",
   "_103385_",
   "_103387_",
   "_103388_",

@@ -34,11 +34,12 @@ class Cones:
     """Structural signatures of nets: a leaf is a register, macro or port by name, and a gate is its
     function and the signatures of its inputs by pin."""
 
-    def __init__(self, design, directions):
+    def __init__(self, design, directions, transparent=False):
         self.design = design
         self.directions = directions
         self.driver = design.drivers(directions)
         self.memo = {}
+        self.transparent = transparent
 
     def signature(self, net):
         stack = [net]
@@ -68,6 +69,14 @@ class Cones:
                 continue
             if master.startswith("TIE"):
                 self.memo[current] = "1'b1" if "HI" in master else "1'b0"
+                stack.pop()
+                continue
+            if self.transparent and master.startswith(("BUF", "HB")):
+                source_net = self.design.pins[instance]["A"]
+                if source_net not in self.memo:
+                    stack.append(source_net)
+                    continue
+                self.memo[current] = self.memo[source_net]
                 stack.pop()
                 continue
             inputs = [(name, other) for name, other in sorted(self.design.pins[instance].items())
@@ -138,6 +147,8 @@ def main():
         patched.pins[name] = patched.pins.pop(instance)
     old = Cones(released, directions)
     new = Cones(patched, directions)
+    old_through_buffers = Cones(released, directions, transparent=True)
+    layout_through_buffers = Cones(layout, directions, transparent=True)
 
     # Registers that the patch adds, and the release's registers whose always blocks it changes. The
     # equivalence of the result with the patched netlist shows that no other register changed.
@@ -177,6 +188,10 @@ def main():
         if match is None or match not in layout_driver:
             return None
         if layout_driver[match] != released_driver[match] and layout_driver[match][0] != released_driver[match][0]:
+            return None
+        # The layout flow rebuilds and resizes logic under the same net names, so the net is reused only
+        # where its cone in the routed database, seen through buffers, is still the synthesized one.
+        if layout_through_buffers.signature(match) != old_through_buffers.signature(match):
             return None
         return ("net", match)
 
