@@ -20,7 +20,7 @@ help:
 	@echo "make loads      the segment-load check on the RTL, and loads-selftest"
 	@echo "make review-cases review-cases-selftest   the design review's directed cases, and their self-test"
 	@echo "make eco-bench  the patched testbench on the patched RTL of release 1.3 (groups lock, design, bench)"
-	@echo "make eco-mutants mutants of the DETECT change, each of which the release 1.3 bench must fail"
+	@echo "make eco-mutants mutants of the DETECT and core reset changes, each of which the patched bench must fail"
 	@echo "make eco        release 1.2's layout, then the DETECT ECO on it (release 1.3)"
 	@echo "make signoff    release 1.2's layout and the ECO, the sign-off run and the project's own checks on the ECO"
 	@echo "make test       what CI runs"

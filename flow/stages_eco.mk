@@ -131,8 +131,8 @@ eco-frozen-except-selftest:
 	  --config $(ECO_DIR)/frozen_selftest.toml --check
 	@echo "The except check failed the short list and passed the written one, as it must"
 
-# Mutants of the DETECT change, each of which the release 1.3 bench must fail. The unmutated copy runs
-# first and must pass.
+# Mutants of the DETECT change and of the core reset change, each of which the patched bench must fail.
+# The unmutated copy runs first and must pass.
 ECO_MUTANT_JOBS ?= 3
 ECO_MUTANT_LIMIT_S ?= 1800
 ECO_MUTANTS ?=

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Runs the release 1.3 bench on mutants of the DETECT change. Each mutant is a patch against the
-patched copy in build/eco/src, and it is caught when the bench fails there while the design check
-passes. The unmutated copy runs first and must pass."""
+"""Runs the patched bench on mutants of the DETECT change and of the core reset change. Each mutant is
+a patch against the patched copy in build/eco/src, and it is caught when the bench fails there while
+the design check passes. The unmutated copy runs first and must pass."""
 
 import argparse
 import json
