@@ -298,8 +298,11 @@ The plan asks for every crossing to be a four-phase handshake through
 The status bits from the core to the ring also cross as levels, each through
 its own ``ncm_sync``.
 
-A ring write during a core reset is acknowledged and lost without trace in
-``STATUS``. A sticky bit would show it. No bit was added.
+A ring write during a core reset is acknowledged and dropped, and the reset
+shows in ``STATUS`` through the sticky ``overrun`` bit: the core's lost flag,
+which the reset sets and holds, crosses to the ring through an ``ncm_sync``
+and comes back through another, a four-phase exchange of its own. No new
+``STATUS`` bit was needed.
 
 Review of the unit clock gates
 ------------------------------
@@ -435,7 +438,9 @@ of the patched bench (``eco/tb.patch``).
        domain's registers, a write is kept only from c = e_r + 4) and says
        that the controller writes ``DETECT`` again after every core reset,
        before its next RUN. Reads stay at zero, as the change specifies for
-       every register but ``STATUS``.
+       every register but ``STATUS``. The controller learns of every core
+       reset from ``overrun``, which every core reset sets (release 1.4),
+       since ``STATUS`` bit 4 can miss a reset shorter than a ring cycle.
      - ``test=core_reset``: ``DETECT`` = 0xFFFF before a mid-run reset, CELL
        at e_r + 4 and RUN at e_r + 5, every track beam updates; a rewrite
        after that RUN is used by the next run. The check fails on the RTL

@@ -125,13 +125,32 @@ write frames of four bytes each overrun, and frames with two idle cycles
 between them are taken. A ``STATUS`` write is handled in the ring node. It is
 never dropped, clears ``overrun`` at once and does not use the crossing.
 
+``overrun`` tells the controller that writes may have been lost. Besides a
+write frame dropped for its spacing, two events in the core set it: every
+core reset, and an ``RDATA`` write that arrives while no replica word is
+selected (see Registers). The core holds a flag for each such event until
+the ring has seen it, and while the ring sees the flag, ``overrun`` stays
+set and a ``STATUS`` write does not clear it. At a 10 ns ring clock:
+
+* a ``STATUS`` read whose frame begins six or more ring cycles after core
+  edge e_r + 3 of a core reset, or after the last byte of a dropped
+  ``RDATA`` frame, shows ``overrun`` set, unless a ``STATUS`` write was taken
+  after that point;
+* a ``STATUS`` write taken while the core is in reset leaves ``overrun`` set,
+  and one taken eight or more ring cycles after core edge e_r + 3, or after
+  the dropped frame's last byte, clears it; in between it may leave it set.
+
+After power-up ``overrun`` is set, and the controller clears it with a
+``STATUS`` write.
+
 Registers
 ---------
 
 Register writes reach the staged configuration in the core. The run copies
 gains, ``FSTEP``, ``SSS_OFFSET``, ``DETECT`` and the coefficient table when
 its RUN word is taken. The configuration registers have no reset and must be
-written after power-up, except ``DETECT``, which the core reset clears. Reads
+written after power-up, except ``DETECT``, which the core reset clears. The
+controller learns of every core reset from ``overrun``. Reads
 return zero except for ``STATUS``. A write to an address with no register
 uses the crossing like any other write and changes nothing.
 
@@ -146,14 +165,18 @@ Address        Name    Dir    Bits
 0x10 + 2i,     COEF i  W      RSRP filter coefficient i (0 to 15), low byte at 0x10 + 2i,
 0x11 + 2i                     high byte at 0x11 + 2i
 0x40           RSEL    W      [7] memory (0 PSS, 1 SSS), [6] ignored, [5:0] word address;
-                              clears the byte position
-0x41           RDATA   W      next byte of the replica staging word
+                              clears the byte position and selects the word
+0x41           RDATA   W      next byte of the replica staging word; dropped, and sets
+                              overrun, while no word is selected (after a core reset)
 0x7F           STATUS  R/W    [0] run in progress, [1] snapshot complete, [2] capture in
-                              progress, [3] overrun, [4] core in reset; a write clears overrun
+                              progress, [3] overrun: a write frame dropped for its spacing, a
+                              core reset or a dropped RDATA write, [4] core in reset; a write
+                              clears overrun (see Ring frames)
 =============  ======  =====  ================================================================
 
 ``STATUS`` bits 0, 1, 2 and 4 are each synchronized from the core on their
-own and may be up to four ``ring_clk`` cycles old.
+own and may be up to four ``ring_clk`` cycles old. Bit 4 can miss a core reset
+shorter than a ring cycle, and ``overrun`` does not.
 
 ``DETECT`` was added in release 1.3. In track mode (``CELL[18]`` = 0,
 whatever the beam's ``rsrp_valid``), a beam whose peak energy M lies below
@@ -197,6 +220,8 @@ RUN between the two byte writes of ``DETECT`` (1.3)        The run takes the byt
                                                            byte. The next run takes both new bytes.
 Core reset after ``DETECT`` was written (1.3)              ``DETECT`` is zero after the reset, so a run whose RUN word is
                                                            taken before a new write reaches the core updates every beam.
+                                                           The reset sets ``overrun``, which tells the controller to write
+                                                           ``DETECT`` again.
 Ring write and RUN at about the same time                  The order is free: the run takes the write only if it reached the
                                                            core before the RUN word was taken (40 ns after the frame's last
                                                            byte at the latest).
@@ -204,12 +229,16 @@ Window reaching past sample 0 or sample 16,383             Samples outside the s
 CELL for a cell already in the list                        The new entry replaces the old one.
 Core reset during a ring transfer                          The core keeps acknowledging, and a write that reaches it in reset
                                                            is dropped (see Resets and the ring crossing). None is repeated.
+                                                           The reset sets ``overrun``. A replica stream that the reset cuts
+                                                           loses the rest of its bytes: each ``RDATA`` write is dropped and
+                                                           sets ``overrun`` until an ``RSEL`` write is taken, and no byte of
+                                                           it lands in any word. Words completed before the reset stay.
 Ring reset during a ring transfer                          The frame is lost. A write already requested is taken or dropped
                                                            as Resets and the ring crossing gives, and none is repeated.
 Core reset during a capture                                The capture ends and the snapshot-complete flag is cleared; later
                                                            samples are ignored until the next ``dfe_first``.
-Core reset during a run                                    The run and its unsent reports are lost; updates already written
-                                                           stay.
+Core reset during a run                                    The run and its unsent reports are lost. A beam whose report has
+                                                           not been offered keeps its old context or has the whole update.
 A transfer at a reset edge                                 See Resets and the ring crossing.
 =========================================================  ===================================================================
 
@@ -241,16 +270,31 @@ Ring write against a core reset             Counted in ``clk`` edges of the core
                                             ``clk`` edge after the ``ring_clk`` edge that takes the frame's
                                             last byte. The write is taken if c is e_a - 2 or earlier, or
                                             e_r + 4 or later, and dropped if c lies from e_a to e_r + 2. At
-                                            c = e_a - 1 and c = e_r + 3 the order is free.
+                                            c = e_a - 1 and c = e_r + 3 the order is free. Whatever the
+                                            outcome, the reset sets ``overrun`` as Ring frames gives.
 ``DETECT`` against a core reset (1.3)       ``DETECT`` takes zero with the domain's registers. A write to it
                                             is kept only if c is e_r + 4 or later, and at c = e_r + 3 the
                                             order is free.
+``RDATA`` against a core reset (1.4)        The reset leaves no replica word selected. An ``RDATA`` write
+                                            kept as the ring write row gives is dropped, and sets ``overrun``,
+                                            until an ``RSEL`` write is kept. Words completed before the reset
+                                            stay, and a word that was still being filled is lost.
+``overrun`` against a ring reset            A ring reset clears ``overrun``. Where a core reset overlaps it,
+                                            or ``ring_rst_n`` falls less than eight ring cycles after core
+                                            edge e_r + 3 or after a dropped ``RDATA`` frame's last byte, the
+                                            value after both is free (the design sets it, and so it is set
+                                            after power-up).
+SEED against a core reset (1.4)             Counted by the ``clk`` edge that takes the SEED's second word. A
+                                            SEED whose second word is taken at e_a or earlier writes beam
+                                            b's whole context. One whose second word is taken at e_a + 1,
+                                            the last edge at which ``cmd_ready`` is high, writes nothing.
+Tracking update against a core reset (1.4)  A beam whose report has not been offered keeps its old context
+                                            or has the whole update (t, f, F and ``rsrp_valid``), never part
+                                            of it.
 ==========================================  ==================================================================
 
-The replica staging is cleared by a core reset, so a ``RDATA`` or ``RSEL``
-write taken just before e_a is lost with it. The guard that gives these
-outcomes is described in the specification ("Biwa-NCM specification",
-Configuration ring).
+The guard that gives these outcomes is described in the specification
+("Biwa-NCM specification", Configuration ring).
 
 At power-up both reset inputs must be asserted, ``rst_n`` for at least six
 ``clk`` rising edges and ``ring_rst_n`` for at least three ``ring_clk``

@@ -440,7 +440,8 @@ request, also during a core reset. The core performs a write only on a rising
 edge of the synchronized request, only outside reset and only while the ring
 guard is open. A write that reaches the core while it is in reset is therefore
 acknowledged and dropped, and an old request that is still high after a core
-reset is not taken as a new one.
+reset is not taken as a new one. The reset itself tells the ring, through the
+lost flag below, so the drop shows in ``overrun``.
 
 The ring guard keeps the core from taking a request that the ring registers
 have not yet reset. The ring's reset synchronizer has a third flop, the release
@@ -472,11 +473,30 @@ dropped, and the sticky ``overrun`` bit of ``STATUS`` is set. The spacing
 that is always taken is given in the interface (Ring frames). A write
 reaches the core's registers within 40 ns of its frame's last byte.
 
+The core tells the ring of the writes that it loses through a lost flag
+(``u_config.ring_lost``), a register that every core reset sets and holds,
+and that an ``REPLICA_DATA`` write with no word selected sets (see Replica
+writes). The ring synchronizes the flag with an ``ncm_sync`` without reset
+and holds ``overrun`` set at every edge at which it sees the flag, whatever
+frame arrives, so a ``STATUS`` write then leaves it set. The ring's copy goes
+back to the core through another ``ncm_sync``, and the flag falls once the
+core is out of reset, sees the copy and has its ring guard open again. The
+flag therefore covers the writes that the guard drops just after a core
+reset, and a flag raised during a ring reset waits until the ring is out of
+it. The ring sees the flag within three of its edges, and its copy falls
+within three edges after the flag does, which gives the bounds of the
+interface (Ring frames). ``STATUS`` bit 4, the core's reset level
+synchronized on its own, can miss a reset shorter than a ring cycle, while
+the flag cannot.
+
 Replica writes
 ~~~~~~~~~~~~~~
 
 ``REPLICA_SEL`` chooses the memory (PSS or SSS) and the word address and
-clears the byte position. Each ``REPLICA_DATA`` write puts a byte into the
+clears the byte position. A core reset leaves no word selected, and until a
+``REPLICA_SEL`` write is taken, each ``REPLICA_DATA`` write is dropped and
+sets the lost flag, so the rest of a stream that a core reset cut lands in
+no word and shows in ``overrun``. Each ``REPLICA_DATA`` write puts a byte into the
 staging word at the next position, byte 0 into bits [7:0]. The 32nd byte
 completes the word, which is written to the SRAM in the next cycle that the
 replica feed does not read that SRAM (within two cycles), and the word
@@ -536,27 +556,37 @@ enable is unknown.
 
 A core reset alone clears the scheduler (cell list, run, a half-received SEED),
 the capture and the snapshot-complete flag, the report slots, the energy unit,
-the replica staging (byte position, word address and memory select), the
+the replica staging (byte position, word address and memory select, with no
+word selected), the
 staged ``DETECT`` (release 1.3) and the groups' control state. In each group that is the pass and band state at the
 head, the derotator's valid stages, the marker chain, every lane's enable and
 done, the segment counters and enables, and the band enable. Every hand-placed
 clock gate is open in reset, so these synchronous resets reach registers
 behind a stopped gate. The head mask register has no reset, since it is read
 only with a first marker, and a pass start loads it first. A
-run in progress is lost with its unsent reports; beams whose context was
-already written keep the update. The snapshot, replica and context SRAMs keep
+run in progress is lost with its unsent reports. Each context update writes
+two words in consecutive cycles, and once the first is written the second
+follows even in reset: the scheduler's SEED write and the tracking engine's
+RSRP write go on through the reset's first edges, since their data registers
+have no reset. So a SEED whose second word was taken at e_a or earlier is
+written whole, and a beam whose report has not been offered keeps its old
+context or has the whole update. The snapshot, replica and context SRAMs keep
 their contents, and so do the configuration registers, which have no reset,
 except ``DETECT`` (release 1.3), which the core reset clears so that a
 controller that never writes it sees release 1.2's behaviour:
 after power-up the controller writes the configuration and the replicas and
 seeds each beam before the first run. The ring crossing's acknowledge keeps
 following the ring's request, so a ring write in flight completes its
-handshake and is dropped if it reaches the core during the reset. The ring
+handshake and is dropped if it reaches the core during the reset. The reset
+sets the lost flag, so ``overrun`` tells the controller of it, and the
+controller then writes ``DETECT`` again, selects a replica word before it
+sends replica bytes and repeats any write that the reset may have cut. The ring
 guard is cleared with the core, so a request first sampled by the core at any
 edge from e_a to e_r + 3 is dropped, and one sampled from e_r + 4 on is taken.
 
 A ring reset alone clears the ring node: the frame byte count, the output
-register, the crossing request and the overrun bit. A frame in progress is
+register, the crossing request and the overrun bit. A lost flag that is still
+up sets the overrun bit again once the ring leaves its reset. A frame in progress is
 lost. In the core only the ring guard reacts, closing and opening as
 Configuration ring describes. A request that was high falls, and
 the core's acknowledge follows it down, guard open or not, so the handshake
