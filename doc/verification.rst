@@ -226,6 +226,79 @@ took about five minutes of bench build and 33 to 37 s of simulation; on
 1f37f0f, at three jobs beside the layout and sign-off of run r31, 96 to
 121 s, of which 10 to 12 s were simulation.
 
+Release 1.4 bench
+-----------------
+
+Release 1.4 mends the core reset in two ways ("Biwa-NCM specification",
+Configuration ring and Power-up): every core reset and every dropped replica
+byte sets ``overrun`` through the core's lost flag, and a context update
+writes both of its words or neither. ``eco/reset_tb.patch`` and
+``eco/reset_model.patch`` bring the bench and the model along, on top of
+release 1.3's patches.
+
+The bench models ``overrun`` in time rather than in ring cycles, so that one
+set of bounds serves the runs at 10 ns and at 2.3 ns. Each core reset and each
+dropped ``RDATA`` write is a rise of the lost flag. A ``STATUS`` read must show
+``overrun`` set once the ring has surely seen a rise. A ``STATUS`` write leaves
+it set while the ring's copy of the flag is surely up, and clears it once
+every rise is surely over. A ring reset clears it unless the flag was up
+when the reset began or rose in it. A read or write between those bounds
+fails the run as one that the bench cannot judge, and no run sends one. A
+command taken at e_a + 1 is lost with the reset, so a SEED whose second word
+comes there writes nothing. A beam of a run lost to a core reset, whose report
+was not taken, may report from its old context or from the whole update,
+through an order kind of its own.
+
+Power-up now leaves ``overrun`` set, so ``bring_up``, ``power_up``,
+``ring_config`` and ``edges`` clear it with a ``STATUS`` write once the flag
+is down, and ``ring_config`` reads it set first. The bytes of slot 0 that
+``core_reset`` and ``power_up`` send without ``RSEL`` after a reset must now be
+dropped and set ``overrun``, and the slot is then loaded with ``RSEL``. In
+``power_up`` they still show a stray write from an unreset ring, which would
+select a word and let them land.
+
+The new cases are in the ``core_reset`` run:
+
+=============================================  ===================================================
+Case                                           What the run checks
+=============================================  ===================================================
+a ``GAINS`` write whose first ``clk`` edge     the write is dropped, ``STATUS`` shows ``overrun``
+after its last byte is c = e_a + 1             after the reset, and the next run uses the old
+                                               gains (and would differ with the new ones)
+a 0.5 ns reset between two ``clk`` edges,      ``overrun`` set afterwards
+ring idle
+a ``STATUS`` write 6.5 ring cycles into a      the first leaves ``overrun`` set, the second clears
+long reset, and one 8.6 ring cycles after      it
+e_r + 3
+a replica stream of slot 3 cut by a short      the 32 bytes after the reset are dropped and set
+reset between bytes 32 and 33                  ``overrun``; a run over cells 0 and 3 shows no cut
+                                               byte in slot 0 and slot 3's first word from before
+                                               the reset
+a SEED of beam 9 (tracked, ``rsrp_valid`` =    taken at e_a - 1 and e_a the whole SEED is written,
+1) whose second word is taken at e_a - 1,      at e_a + 1 the old context is kept; each run after
+e_a and e_a + 1                                it tells the three contexts apart
+a one-beam track run of beam 9 cut by a        the report is offered 1,205 edges after RUN; for
+reset whose first reset edge is k = 1 to 5     k = 1 to 3 the next run shows the whole update, for
+edges before its report                        4 and 5 the old context, never the new t and f with
+                                               the old F
+=============================================  ===================================================
+
+On release 1.3's RTL (``eco/reset_rtl.patch`` left out), the new bench fails
+``core_reset`` in every case above, among them::
+
+    STATUS core_reset, after a 0.5 ns core reset: 00, expected 08 (mask ff)
+    report 0 of run 7: expected beam 9 ... mantissa 8c1b9, seen beam 9 ... mantissa 8b50c
+    report 0 of run 21 fits neither the old context (... mantissa 8930f) nor the whole update
+    (... mantissa 88553)
+    report 0 of run 30: expected beam 0 ... mantissa 86d0f, seen beam 0 ... mantissa bbf19
+
+and ``power_up`` and ``ring_config`` on ``overrun`` after power-up. Run 7 is
+the SEED taken at e_a, run 21 the update cut at k = 3, run 30 the run over
+the cut stream's slot 0. On release 1.4's RTL all twelve runs pass. They take
+about 21 s of simulation together (``rtl_simulation_s`` 21.0 in
+``make eco-bench``), against about 6.5 s for release 1.3's bench, within the
+budget of 40 s.
+
 Order-free cases
 ----------------
 
