@@ -42,6 +42,7 @@ r29    DETECT ECO on the r28 database      40     ECO          +28.8      0     
 r30    release 1.3 record run: survivor    40     sign-off     +31.6      0            +14.8 FF  .         0 judged     14,987
 r31    release 1.3 on 1f37f0f              40     sign-off     +31.6      0            +14.8 FF  .         0 judged     14,987
 r32    release 1.3 on 19ed58f              40     sign-off     +31.6      0            +14.8 FF  .         0 judged     14,987
+r33    release 1.4 ECO, first to clean     40     sign-off     +31.6      0            +14.8 FF  .         0 judged     14,999
 =====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
 
 .. [1] A trial global route outside the flow, with three extra iterations.
@@ -59,7 +60,8 @@ worst setup path of r27 is a ``scan_en`` path that sign-off holds low in
 ``func``. The r28 row is sign-off's. r29 is the flow's own final report
 after the ECO of release 1.3 on release 1.2's routed database, which has no
 global-route overflow figure of its own; the r30 to r32 rows are sign-off's
-on the ECO's layout, which is the same in all three.
+on the ECO's layout, which is the same in all three. r33 is sign-off's on the
+layout of release 1.4's ECO.
 ``signoff.csv`` is written by the sign-off command's ``--record``, with the
 figures of the last recorded whole run.
 
@@ -72,4 +74,5 @@ Records: ``r01_first_synthesis.rst``, ``r03_placement_n32.rst`` (with r02),
 ``r21_clock_tree_census.rst``, ``r22_mutant_proof_limit.rst``, ``r23_release_1_1.rst``,
 ``r24_mutant_check_again.rst``, ``r25_leakage_recovery.rst``, ``r26_inferred_gate_size.rst``,
 ``r27_unit_gates.rst``, ``r28_release_1_2.rst``, ``r29_eco_detect.rst``,
-``r30_eco_record_run.rst``, ``r31_release_1_3.rst``, ``r32_release_1_3.rst``.
+``r30_eco_record_run.rst``, ``r31_release_1_3.rst``, ``r32_release_1_3.rst``,
+``r33_eco_reset.rst``.
