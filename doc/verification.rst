@@ -299,6 +299,42 @@ about 21 s of simulation together (``rtl_simulation_s`` 21.0 in
 ``make eco-bench``), against about 6.5 s for release 1.3's bench, within the
 budget of 40 s.
 
+Mutants of the mend
+~~~~~~~~~~~~~~~~~~~
+
+``make eco-mutants`` runs the release 1.4 bench on eighteen mutants: the
+eleven of the ``DETECT`` change above, each caught again by the runs that the
+table of release 1.3 gives or more, and seven of the mend, each a patch of
+the release 1.4 sources. All eighteen were caught on commit 3f2887a (one job
+at a time, 165 to 240 s each, 20 to 25 s of it simulation):
+
+===================================  ===============================================  ==========================
+Mutant                               Change                                           Caught by
+===================================  ===============================================  ==========================
+``overrun_on_flag_edge``             ``overrun`` set on the rise of the ring's copy   ``core_reset``,
+                                     of the lost flag, not while it is up             ``ring_config``
+``flag_not_held_by_reset``           the reset raises the flag at its first edge      ``core_reset``,
+                                     only, and it falls once seen                     ``ring_config``
+``flag_cleared_without_guard``       the flag falls without waiting for the ring      ``ring_config``
+                                     guard
+``selection_kept_by_reset``          the core reset leaves the replica word           ``core_reset``
+                                     selected
+``drop_without_flag``                an ``RDATA`` write with no word selected is      ``core_reset``,
+                                     dropped without raising the flag                 ``power_up``
+``second_seed_write_cut``            a reset at the first edge stops a SEED's         ``core_reset``
+                                     second context write
+``engine_idle_from_write_timing``    the engine resets from WRITE_TIMING to IDLE,     ``core_reset``
+                                     leaving the timing word alone
+===================================  ===============================================  ==========================
+
+``flag_cleared_without_guard`` shows only where a ring reset overlaps the
+flag, as at power-up: after a core reset alone the guard opens again at
+e_r + 5, long before the ring has seen the flag, so the guard never decides
+when the flag falls. The sign-off command's own
+draw of the release 1.4 RTL put one control mutant into the mended lines
+(``reset`` inverted in ``reset && !reset_previous`` of the SEED's half flag),
+which ``core_reset`` caught (run r33).
+
 Order-free cases
 ----------------
 
