@@ -444,7 +444,9 @@ of the patched bench (``eco/tb.patch``).
      - ``test=core_reset``: ``DETECT`` = 0xFFFF before a mid-run reset, CELL
        at e_r + 4 and RUN at e_r + 5, every track beam updates; a rewrite
        after that RUN is used by the next run. The check fails on the RTL
-       without the clear.
+       without the clear. The same run shows ``overrun`` set after a 0.5 ns
+       reset and after a long one with a ``STATUS`` write inside it, which
+       fails on release 1.3's RTL.
    * - D2
      - A RUN taken between the two byte writes takes a mixed value: from
        0x0100 to 0x00FF with the low byte first, the run uses 0x01FF and

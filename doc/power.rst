@@ -15,10 +15,10 @@ to RVT. This report gives the standard-cell power of the three workloads of
 the specification on the final netlist of the release layout, with the
 SRAMs apart.
 
-The section Release 1.3 gives the figures of run r31 (commit 1f37f0f), a
-record run of release 1.3, on the ECO's layout; run r32 (commit 19ed58f, the
-release commit) rebuilt the same layout and gave a byte-identical breakdown
-and the same power check figures. All other figures come from
+The section Release 1.4 gives the figures of run r34 (commit 3f2887a), the
+record run of release 1.4, on its ECO's layout, and the section Release 1.3
+those of run r31 (commit 1f37f0f), which run r32 (commit 19ed58f) repeated
+byte for byte. All other figures come from
 run r28 (commit 18fc474), the record run of release 1.2: the final DEF and
 netlist of its layout, the sign-off run's extracted parasitics at TT, and
 the activity of the testbench's runs simulated on the netlist without
@@ -28,6 +28,58 @@ ECO's final DEF and netlist and its own sign-off run's parasitics. The SS figure
 the same parasitics, since the sign-off extraction gives the same wire
 capacitance at every corner. Every figure is an estimate of this kind, and
 the limits are judged at TT and at SS.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the mend of the core reset to release 1.3's ``DETECT``
+change, as one ECO (doc/eco.rst): 562 cells added and 210 removed of 88,188,
+with no start cell resized or moved. Its 41 new flops hang on clock leaves of
+their own units. The bench of release 1.4 clears ``overrun`` after power-up,
+which moves the full and partial load windows by about 70 ns (to 26,085 to
+42,108 ns and 24,986 to 41,361 ns), with the same activity in them; the idle
+window is release 1.2's. Every pin was annotated in each window (100.0%).
+
+========================  =================  =================  ==============================
+Figure                    Release 1.4 (r34)  Release 1.2 (r28)  Limit or aim
+========================  =================  =================  ==============================
+full load, TT             35.692 mW          35.675 mW          within 1% of release 1.2
+full load, SS             28.989 mW          28.974 mW          within 1% of release 1.2
+idle / full load, TT, SS  6.1%, 9.2%         6.1%, 9.2%         at most 15% (specification)
+partial / full, TT, SS    34.2%, 36.5%       34.2%, 36.5%       at most 40% (specification)
+leakage at SS, full,      0.576, 0.990,      0.574, 0.988,      .
+idle, partial             0.894 mW           0.892 mW
+flops behind a gate       98.99% of 18,889   99.03% of 18,848   at least 90% (specification)
+========================  =================  =================  ==============================
+
+Full load rose by 0.05% at both corners against release 1.2, and by 0.03%
+against release 1.3. By kind, at TT:
+
+============  ==========  =========  =============  =======  ======
+TT            clock tree  registers  combinational  leakage  total
+============  ==========  =========  =============  =======  ======
+full load     8.527       13.976     13.121         0.067    35.692
+idle          1.851       0.219      0.000          0.124    2.194
+partial load  3.844       4.261      4.033          0.112    12.249
+============  ==========  =========  =============  =======  ======
+
+and at SS:
+
+============  ==========  =========  =============  =======  ======
+SS            clock tree  registers  combinational  leakage  total
+============  ==========  =========  =============  =======  ======
+full load     6.761       11.087     10.564         0.576    28.989
+idle          1.499       0.173      0.000          0.990    2.661
+partial load  3.071       3.378      3.236          0.894    10.578
+============  ==========  =========  =============  =======  ======
+
+The ratios are the power check's (``make power-ratios``), from its own
+totals: 35.740 and 28.960 mW at full load, 2.192 and 2.662 mW in idle and
+12.240 and 10.580 mW in partial load, at TT and SS. The eight new flops of
+release 1.4 (the lost flag, the word selection, the flag's two
+synchronizers and the two copies of the reset) run on the free clock like
+the crossing's other synchronizers, so 190 of the 18,889 flops are not
+behind a gate (98.99%, against 99.04% in release 1.3).
 
 Release 1.3
 -----------
