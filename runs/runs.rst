@@ -43,6 +43,7 @@ r30    release 1.3 record run: survivor    40     sign-off     +31.6      0     
 r31    release 1.3 on 1f37f0f              40     sign-off     +31.6      0            +14.8 FF  .         0 judged     14,987
 r32    release 1.3 on 19ed58f              40     sign-off     +31.6      0            +14.8 FF  .         0 judged     14,987
 r33    release 1.4 ECO, first to clean     40     sign-off     +31.6      0            +14.8 FF  .         0 judged     14,999
+r34    release 1.4 on 3f2887a              40     sign-off     +31.6      0            +14.8 FF  .         0 judged     14,999
 =====  ==================================  =====  ===========  =========  ===========  ========  ========  ===========  ======
 
 .. [1] A trial global route outside the flow, with three extra iterations.
@@ -61,7 +62,8 @@ worst setup path of r27 is a ``scan_en`` path that sign-off holds low in
 after the ECO of release 1.3 on release 1.2's routed database, which has no
 global-route overflow figure of its own; the r30 to r32 rows are sign-off's
 on the ECO's layout, which is the same in all three. r33 is sign-off's on the
-layout of release 1.4's ECO.
+layout of release 1.4's ECO, and r34 on the same layout rebuilt from a
+clean checkout.
 ``signoff.csv`` is written by the sign-off command's ``--record``, with the
 figures of the last recorded whole run.
 
@@ -75,4 +77,4 @@ Records: ``r01_first_synthesis.rst``, ``r03_placement_n32.rst`` (with r02),
 ``r24_mutant_check_again.rst``, ``r25_leakage_recovery.rst``, ``r26_inferred_gate_size.rst``,
 ``r27_unit_gates.rst``, ``r28_release_1_2.rst``, ``r29_eco_detect.rst``,
 ``r30_eco_record_run.rst``, ``r31_release_1_3.rst``, ``r32_release_1_3.rst``,
-``r33_eco_reset.rst``.
+``r33_eco_reset.rst``, ``r34_release_1_4.rst``.
