@@ -9,103 +9,125 @@ updates the beam's timing, frequency and layer-3 filtered RSRP and sends a
 64-bit report. It is one flat hard macro in ASAP7 at 1.0625 GHz (941 ps at
 SS, 0.63 V, 100 C) with seven SRAMs.
 
-<img src="runs/pictures/r30_routed_release.png" width="420" alt="routed layout of release 1.3 (run r30)">
+<img src="runs/pictures/r34_routed_release.png" width="420" alt="routed layout of release 1.4 (run r34)">
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 19ed58f. It adds the detection threshold `DETECT`
-(ring addresses 0x05 and 0x06), which holds a track beam's timing and
-frequency when its peak energy lies below `DETECT` x 2^19, so that a beam
-that fades into noise no longer walks its estimate away ("Biwa-NCM
-specification", Detection threshold). The change came after release 1.2 and
-is made as an ECO on release 1.2's routed database
-([doc/eco.rst](doc/eco.rst)):
+Release 1.4 is commit 3f2887a. It mends two faults of the core reset in
+release 1.3 ("Biwa-NCM specification", Configuration ring and Power-up):
+
+- every core reset, however short, now sets `overrun` in `STATUS`, so the
+  controller learns of each one and writes `DETECT` and any cut write
+  again; a write frame that the reset drops is covered by it, and a
+  `STATUS` write clears the bit only once the reset is over;
+- after a core reset the replica staging has no word selected, so the rest
+  of a replica stream that the reset cut is dropped, and sets `overrun`,
+  until an `RSEL` write, instead of landing in cell 0;
+- a SEED and a tracking update write a beam's two context words both or not
+  at all, whichever edge the reset falls on.
+
+Release 1.3 added the detection threshold `DETECT` (ring addresses 0x05 and
+0x06), which holds a track beam's timing and frequency when its peak energy
+lies below `DETECT` x 2^19 ("Biwa-NCM specification", Detection threshold).
+Both changes came after release 1.2 and are made as one ECO on release
+1.2's routed database ([doc/eco.rst](doc/eco.rst)):
 
 - release 1.2's RTL, SRAM models, bench and model are frozen, and `make`
   still builds its database from them, byte for byte as in run r28;
-- the RTL, model and bench changes are patches in `eco/`, which make applies
-  to copies in the build folder;
+- the RTL, model and bench changes are patches in `eco/` (`rtl`, `model`
+  and `tb` for release 1.3, `reset_rtl`, `reset_model` and `reset_tb` for
+  release 1.4), which make applies to copies in the build folder;
 - `flow/eco_detect.tcl` brings the patched registers' cones into release
-  1.2's final database, sweeps the dead gates, places, clocks, chains, routes,
-  repairs and sets the threshold voltage of the new cells, and fills;
-- `signoff/biwa_ncm_eco.toml` signs the ECO's layout off with the same limits,
-  a `[frozen]` table against release 1.2's final layout and its own targets.
+  1.2's final database, sweeps the dead gates, places, clocks, chains,
+  routes, repairs and sets the threshold voltage of the new cells, and
+  fills;
+- `signoff/biwa_ncm_eco.toml` signs the ECO's layout off with the same
+  limits, a `[frozen]` table against release 1.2's final layout and its own
+  targets.
 
-Commit 74835c6 was the first candidate; its record run (r30) passed every
-check but the mutant check and found a survivor that the bench could show,
-so 1f37f0f widens one bench run and restates the pending row (runs/r30).
-1f37f0f's record, release and views runs (r31) gave the verdict below with
-the same layout, and listed four cases of the change that no bench run
-covered. 199f1ac adds them to existing runs, with three mutants that
-1f37f0f's bench let through and the new bench catches (doc/verification.rst,
-Release 1.3 bench); 19ed58f documents them and is the release commit, and
-its release runs are r32. The layout has no
-input in the bench, and it is byte for byte r30's and r31's. The commits
-after 19ed58f change documents only: run records, the record of figures
-that r32 wrote (`runs/signoff.csv`), and r32's figures in the documents and
-this file. The chip team's integration notes are in
-[doc/integration.rst](doc/integration.rst) and the power report in
-[doc/power.rst](doc/power.rst). The specification is in
+The ECO of release 1.4 met ten faults on its way to a clean run, among them
+a register whose clock gate enable the mend changes too, a clock leaf
+overloaded with new flops, start states that a four-state run could never
+decide, and a net that the layout's repair had rebuilt under its old name;
+run r33 gives each with its fix ([runs/r33_eco_reset.rst](runs/r33_eco_reset.rst)).
+The bench of release 1.4 adds the mend's cases to the `core_reset` run, and
+each of them fails on release 1.3's RTL (doc/verification.rst, Release 1.4
+bench). The commits after 3f2887a change documents only: run records, the
+record of figures that r34 wrote (`runs/signoff.csv`), the mutant table of
+the mend, and r34's figures in the documents and this file. The chip team's
+integration notes are in [doc/integration.rst](doc/integration.rst) and the
+power report in [doc/power.rst](doc/power.rst). The specification is in
 [doc/specification.rst](doc/specification.rst), the ports, registers,
 commands and reports in [doc/interface.rst](doc/interface.rst), the reviews
-in [doc/design_review.rst](doc/design_review.rst) (the review of the change
-is D1 to D6) and the verification in
+in [doc/design_review.rst](doc/design_review.rst) and the verification in
 [doc/verification.rst](doc/verification.rst).
 
-**Verdict: release 1.3 is not signed off.** From a clean checkout of
-19ed58f in the project's folder, with an empty HOME and an empty build
-folder (run r32, [runs/r32_release_1_3.rst](runs/r32_release_1_3.rst)):
+**Verdict: release 1.4 is not signed off.** From a clean checkout of
+3f2887a in the project's folder, with an empty HOME and an empty build
+folder (run r34, [runs/r34_release_1_4.rst](runs/r34_release_1_4.rst)):
 
 - `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.2's final DEF
-  byte for byte (as in r28), ran the ECO and ended `SIGNOFF OPEN biwa_ncm
-  (not signed off): 28 passed; open: mutants`, with `frozen` 7 of 7, the
-  ECO's goals 7 of 7 and all five own checks passing;
+  byte for byte (as in r28), ran the ECO, whose DEF equals that of run
+  r33's last ECO, and ended `SIGNOFF OPEN biwa_ncm (not signed off): 28
+  passed; open: mutants`, with `frozen` 7 of 7, the ECO's goals 7 of 7 and
+  all five own checks passing;
 - `make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF FAIL biwa_ncm (not
   signed off): 29 passed; failed: mutants`, with `PASS record 22 of 22`:
   the mutant check catches 25 of 30 against its bar of 26, and an open item
   fails a release run;
-- `make views views-check` passed 23 of 23 items, the check's self-test 5
-  of 5, and `make pin-table-check` passed.
+- `make views views-check` passed 23 of 23 items and the check's self-test
+  5 of 5; `make pin-table-check` failed on the table's header line alone,
+  which named run r31's layout, and passes on the table written again from
+  this layout (the rows are unchanged).
 
-Run r31 on 1f37f0f gave the same verdicts and figures on the same layout
-([runs/r31_release_1_3.rst](runs/r31_release_1_3.rst)); its pin-table check
-first failed on the table's header line, which still named release 1.2's
-layout, and passed once the table was written again (the rows were
-unchanged). CI passed on 1f37f0f and on 2bfd7c9 (21 of 21 stages, clean
-clone, empty HOME).
+CI passed on commit 66fda5e (21 of 21 stages in 18 minutes, clean clone, empty environment); the commits after it change documents only.
 
-Figures below come from run r32 (commit 19ed58f), whose layout and sign-off
-figures are r31's, unless a row names another run. Release 1.2's figures
-(run r28, commit 18fc474) stand beside them where they changed.
+Figures below come from run r34 (commit 3f2887a) unless a row names another
+run. Release 1.3's figures (run r32, commit 19ed58f) and release 1.2's (run
+r28, commit 18fc474) stand beside them where they changed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | sign-off setup slack +31.6 ps at SS, as in 1.2 (release aim at least +19 ps); worst path through the new logic +47.8 ps | r32 |
-| hold, 8 ps uncertainty, SS and FF | met | sign-off hold slack +14.8 ps at FF, +38.1 ps at SS, in both modes (1.2: +13.8, +38.1) | r32 |
-| pass cycles (one pass, N x 4 window) | at most 600 | 590 | r32 |
-| size | about 50,000 cells, N from 24 to 40 | 79,178 synthesized from the patched RTL at N = 40; 88,071 routed (1.2: 78,992, 87,836) | r32 |
-| utilization, cells and macros over the core | 56% at the start | 56.27% at the floorplan, 58.57% routed (1.2: 58.52%) | r32 |
-| outline | rectangle 1.4:1, fixed at freeze | die 272.70 x 196.02 um = 53,454.7 um2 (goal at most 53,455), core 268.38 x 191.70 um, unchanged | r32 |
-| frozen layout (release 1.3) | release 1.2's ports, pins, pin order, outline, placement and clock tree | `frozen` 7 of 7 items; 422 cells added (at most 448), 187 removed (at most 205), 0 resized, 0 moved, 889 nets rerouted (at most 1,121) | r32 |
-| idle power | at most 15% of full load | 6.1% at TT, 9.2% at SS, as in 1.2 | r32, doc/power.rst (r31) |
-| partial-load power | at most 40% of full load | 34.2% at TT, 36.5% at SS, as in 1.2 | r32, doc/power.rst (r31) |
-| full-load standard-cell power | within 1% of release 1.2 | 35.68 mW at TT, 28.98 mW at SS, +0.02% (1.2: 35.68, 28.97) | r32, doc/power.rst (r31) |
-| standard-cell leakage at SS, full load, idle, partial | . | 0.58, 0.99, 0.89 mW (1.2: 0.57, 0.99, 0.89) | r32, doc/power.rst (r31) |
-| flops behind clock gates | at least 90% (release aim 99%) | 99.04% of 18,881 (1.2: 99.03% of 18,848) | r32 |
-| SLVT share | at most 28% of cells | 5.33% of 88,071 cells (1.2: 5.33% of 87,836); 78.8% RVT | r32 |
-| signal layers | M2 to M7 | routed on M2 to M7, 0 router markers | r32 |
-| static IR drop | 3% per rail | 0.69% on VDD, 0.85% on VSS (an estimate, from the specification's macro figures) | r32 |
-| scan | eight chains, ring registers alone in chain 7 | chains 0 to 6 of 2,684 to 2,703 flops, chain 7 of 49, the 33 new flops in chains 3 and 4; scan shift through all eight passes (1.2: 2,684 to 2,685) | r32 |
-| modes and corners | `func` and `shift` at SS, TT, FF | every timing, electrical and clock check passes in both modes at all three corners | r32 |
-| DRC, LVS | kit deck clean | sign-off drc and lvs pass; the kit has no LVS deck, and drc judges only the rules that stock blocks keep | r32 |
-| bench run time | the twelve runs within 40 s together | 6.4 s in the record run, 6.5 s in the release run, with the cases added in 19ed58f (r31 on 1f37f0f: 11.4 s beside other runs; r30: 33.1 s) | r32 |
-| mutants | 26 of 30, 14 of 20 in control | **25 of 30** (bar 26), 18 of 20 in control: open, signoff/pending; the same draw and survivors in r31 (1.2: 25 of 30, 17 of 20, on its own draw; 74835c6: 24 of 30, r30); the eleven mutants of the change in `make eco-mutants` all caught | r32 |
-| coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | r32 |
-| hand-off views | GDS, LEF, Liberty SS, TT and FF, netlist, SDC | written by `make views` from the ECO's layout; `make views-check`: 23 of 23 items, self-test 5 of 5 (1.2: 21 of 23) | r32 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | sign-off setup slack +31.6 ps at SS, as in 1.2 and 1.3 (release aim at least +19 ps), on an old lane path; worst path through the new logic +30.5 ps in the flow's extraction | r34 |
+| hold, 8 ps uncertainty, SS and FF | met | sign-off hold slack +14.8 ps at FF, +38.1 ps at SS, in both modes, as in 1.3 (1.2: +13.8, +38.1) | r34 |
+| pass cycles (one pass, N x 4 window) | at most 600 | 590 | r34 |
+| size | about 50,000 cells, N from 24 to 40 | 78,906 synthesized from the patched RTL at N = 40; 88,188 routed (1.3: 79,178, 88,071; 1.2: 78,992, 87,836) | r34 |
+| utilization, cells and macros over the core | 56% at the start | 56.27% at the floorplan, 58.59% routed (1.2: 58.52%) | r34 |
+| outline | rectangle 1.4:1, fixed at freeze | die 272.70 x 196.02 um = 53,454.7 um2 (goal at most 53,455), core 268.38 x 191.70 um, unchanged | r34 |
+| frozen layout (releases 1.3 and 1.4) | release 1.2's ports, pins, pin order, outline, placement and clock tree | `frozen` 7 of 7 items; 562 cells added (at most 600), 210 removed (at most 233), 0 resized, 0 moved, 1,181 nets rerouted (at most 1,493) | r34 |
+| idle power | at most 15% of full load | 6.1% at TT, 9.2% at SS, as in 1.2 | r34, doc/power.rst |
+| partial-load power | at most 40% of full load | 34.2% at TT, 36.5% at SS, as in 1.2 | r34, doc/power.rst |
+| full-load standard-cell power | within 1% of release 1.2 | 35.69 mW at TT, 28.99 mW at SS, +0.05% (1.2: 35.68, 28.97) | r34, doc/power.rst |
+| standard-cell leakage at SS, full load, idle, partial | . | 0.58, 0.99, 0.89 mW (1.2: 0.57, 0.99, 0.89) | r34, doc/power.rst |
+| flops behind clock gates | at least 90% (release aim 99%) | 98.99% of 18,889 (1.3: 99.04% of 18,881; 1.2: 99.03% of 18,848) | r34 |
+| SLVT share | at most 28% of cells | 5.32% of 88,188 cells (1.2: 5.33% of 87,836); 78.9% RVT | r34 |
+| signal layers | M2 to M7 | routed on M2 to M7, 0 router markers | r34 |
+| static IR drop | 3% per rail | 0.69% on VDD, 0.85% on VSS (an estimate, from the specification's macro figures) | r34 |
+| scan | eight chains, ring registers alone in chain 7 | chains 0 to 6 of 2,684 to 2,709 flops, chain 7 of 51, the 41 new flops in chains 3, 4 and 7; scan shift through all eight passes (1.2: 2,684 to 2,685, and 49) | r34 |
+| modes and corners | `func` and `shift` at SS, TT, FF | every timing, electrical and clock check passes in both modes at all three corners | r34 |
+| DRC, LVS | kit deck clean | sign-off drc and lvs pass; the kit has no LVS deck, and drc judges only the rules that stock blocks keep | r34 |
+| bench run time | the twelve runs within 40 s together | 25.3 s in the record run, with the mend's cases (1.3: 6.4 s) | r34 |
+| mutants | 26 of 30, 14 of 20 in control | **25 of 30** (bar 26), 18 of 20 in control: open, signoff/pending; the same survivors as in 1.3 (1.2: 25 of 30, 17 of 20, on its own draw); the eighteen mutants of the two changes in `make eco-mutants` all caught | r34 |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.9% of branches | r34 |
+| hand-off views | GDS, LEF, Liberty SS, TT and FF, netlist, SDC | written by `make views` from the ECO's layout; `make views-check`: 23 of 23 items, self-test 5 of 5 (1.2: 21 of 23) | r34 |
 
 ## Status
+
+Closed in release 1.4: every core reset and every replica byte dropped for
+want of a selected word sets `overrun`, a replica stream cut by a core
+reset lands in no word, and a SEED or a tracking update writes a beam's
+context whole or not at all across a core reset; the interface's reset
+table, Ring frames and the rows of When requests meet, the specification's
+Configuration ring, Replica writes and Power-up, the integration notes'
+Resets and the review's D1 row state the new rules. Each part of the mend
+has bench cases that fail on release 1.3's RTL, and seven mutants of the
+mend are caught. The documents also state eight rules that a reader had to
+guess before (an empty cell list, the edges at which a run leaves its wait,
+the ring crossing's busy time and its handling of `STATUS` writes and of
+writes to no register, `RSEL` bit 6 and the wrap after word 63, the report
+latency, and the integration notes on `DETECT` in a core reset).
 
 Closed in release 1.3: the detection threshold, as an ECO whose layout
 keeps release 1.2's ports, pins, outline, placement and clock tree (the
@@ -146,10 +168,19 @@ Open and known weaknesses (doc/verification.rst has the full list):
   beams whose two reports differ; the abort case aborts no beam that is
   under the hold at that moment, since the beam in progress is an acquire
   beam (doc/verification.rst, Release 1.3 bench);
-- the ECO names its changed registers (`timing_new`, `frequency_new`)
+- the ECO names its changed registers (nine groups, from `timing_new` to
+  the ring's `overrun`) and the two whose clock gate enable changes too,
   instead of finding them, because synthesis of the patched copy rebuilds
   logic all over the design; sign-off's equivalence check against the
   patched netlist shows that no other register changed;
+- the bench judges `overrun` only outside the windows where the interface
+  leaves it free, and runs a ring reset overlapping the lost flag only at
+  power-up; the `STATUS` bounds at a 2.3 ns ring clock are exercised only by
+  the clears after power-up; the `ring_reset` test and the `+ring_junk`
+  start were not run on the release 1.4 bench, since neither is one of the
+  sign-off command's twelve runs;
+- the bench of release 1.4 takes 25 s of its 40 s budget, four times release
+  1.3's, most of it in the `core_reset` run's new cases;
 - no bench run resets the core in mid-capture while no sample arrives, so
   the bench alone would not see the capture's sample gate closed in reset;
   the unit-gate check in `make loads` does (design review, U2);
@@ -177,7 +208,7 @@ shift and four-state checks on the placed netlist, the segment-load and
 unit-gate checks and
 the review's directed cases on the RTL, and the self-tests of the project's
 checks, that of the unit proofs of mutant survivors among them, and the
-patched bench of release 1.3 on the patched RTL (`make eco-bench`) with the
+patched bench of release 1.4 on the patched RTL (`make eco-bench`) with the
 self-test of the ECO's except list. `make signoff` builds release 1.2's
 level from the RTL to GDS (`synth floorplan place cts global-route route
 eco leakage final`), then the ECO (`make eco`: the patched copy, its
@@ -188,14 +219,14 @@ on the ECO's layout and then the project's own checks (`check-figures`,
 Liberty at SS, TT and FF, netlist, SPEF and both modes' SDC) to
 `build/eco/flow/views/` from the ECO's layout and its sign-off run, and
 holds them to that layout (doc/verification.rst, Hand-off views).
-`make eco-mutants` runs the patched bench on eleven mutants of the change.
+`make eco-mutants` runs the patched bench on eighteen mutants of the two changes.
 `make sincos` regenerates the derotator's tables. Outputs go to `build/`,
 which may be a link to a cache folder and is never committed.
 
 The project needs these installed tools:
 
 - `signoff`, the machine's sign-off command, configured in
-  [signoff/biwa_ncm_eco.toml](signoff/biwa_ncm_eco.toml) for release 1.3 and
+  [signoff/biwa_ncm_eco.toml](signoff/biwa_ncm_eco.toml) for release 1.4 and
   [signoff/biwa_ncm.toml](signoff/biwa_ncm.toml) for release 1.2's RTL, with
   the locked limits in `signoff/biwa_ncm.limits.toml`. Only its verdict SIGNOFF PASS signs the
   design off. Its mutant check's item stands in `signoff/pending`, and
@@ -212,7 +243,7 @@ The project needs these installed tools:
 | folder | contents |
 |---|---|
 | `rtl/` | release 1.2's RTL, one module per file; `ncm_pkg.sv` holds N |
-| `eco/` | release 1.3's change as patches of the RTL, the model and the bench |
+| `eco/` | the changes of releases 1.3 and 1.4 as patches of the RTL, the model and the bench |
 | `models/` | the project's own models of the three SRAM macros |
 | `model/`, `tb/` | the bit-exact reference model and the self-checking testbench |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
